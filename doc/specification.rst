@@ -1,0 +1,319 @@
+Space-charge corrector specification
+====================================
+
+The space-charge corrector ``scc`` is one block of a TPC sector chip. A TPC
+has 36 sectors and one such chip per sector, so the block is full size in
+every chip. It takes clusters in sector-local pad row, pad and time, turns them
+into sector coordinates, interpolates the distortion vector from a 16x16x16
+cubic spline grid held in eight SRAMs, adds it, rotates the result by the
+sector angle and sends a global point to the track seeder.
+
+The block is built in sky130 with the sky130_fd_sc_hd cells and eight
+sky130_sram_2kbyte_1rw1r_32x512_8 macros. It runs at 80.16 MHz, twice the
+bunch clock, and finishes one point every ``64 / LANES`` cycles. With
+``LANES = 8`` that is 10.02 M points/s. What is seen at the ports and
+registers, and the arithmetic, are in *Interface of the space-charge
+corrector*.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Function
+   * - ``scc_front_end``
+     - Input register, ``clu_ready``, sector coordinates and grid coordinates
+   * - ``scc_addr_weight``
+     - Clamp, window start, fraction and the per-axis spline weights
+   * - ``scc_read_seq``
+     - Read schedule, one port-1 address per bank per cycle
+   * - ``scc_sram_bank`` (x8)
+     - One macro with its read data register, replay register and pin drivers
+   * - ``scc_weight3d``
+     - One three-dimensional weight per lane per cycle
+   * - ``scc_crossbar``
+     - Steers the eight bank words to the lanes
+   * - ``scc_lane`` (x ``LANES``)
+     - Multiplies dx, dy and dz by the node weight and accumulates
+   * - ``scc_coord_queue``
+     - Four-entry queue of sector coordinates, tag and flags
+   * - ``scc_reduce``
+     - Sums the lanes and adds the correction to the coordinates
+   * - ``scc_rotate``
+     - Global x and y from the sector cosine and sine
+   * - ``scc_out_buffer``
+     - Two-entry output buffer, whose head register drives ``pt_data``
+   * - ``scc_stall``
+     - The stall register, placed beside the macros
+   * - ``scc_monitor_pipe``
+     - Two register stages of the monitor bus
+   * - ``scc_axi_regs``
+     - AXI4-Lite slave, constants, control and status
+   * - ``scc_grid_write``
+     - Grid write path from the AXI domain to the macros' write ports
+   * - ``scc_clock_gate``
+     - Wrapper of sky130_fd_sc_hd__sdlclkp
+
+Pipeline
+--------
+
+The corrector is a fixed-schedule pipeline. A cluster accepted at edge 0 moves
+one stage at every unstalled rising edge of ``clk``. A new cluster is accepted
+at most every ``N = 64 / LANES`` unstalled edges, so the read schedule of one
+point never overlaps that of the next, and no stage needs a handshake. Every
+stage carries a valid bit. Registers that hold a point for ``N`` cycles (the
+front end, the window and the per-axis weights) load only when a valid point
+arrives, and the next point arrives ``N`` edges later.
+
+The table counts edges from the acceptance edge. Node cycle ``n`` runs from 0
+to ``N - 1``. With eight lanes the read cycle ``c`` equals ``n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Edge
+     - Read path
+     - Weight path
+   * - 0
+     - Input register
+     -
+   * - 1
+     - Region, radius, ``y``, drift time
+     -
+   * - 2, 3
+     - Two-stage multiplies: ``z``, ``ux``, ``uy``, ``uz``
+     -
+   * - 4
+     - Clamp, window start, address of node cycle 0
+     - ``T``, ``P1``, ``P2``, ``P3`` (clamp folded in)
+   * - 4 + n
+     - Address register of node cycle ``n``
+     -
+   * - 5
+     - Coordinate queue write
+     - ``w0`` to ``w3`` of each axis
+   * - 5 + n
+     - Macro latches the address
+     -
+   * - 6 + n
+     - Read data register
+     - ``wx * wy``, stage 1
+   * - 7 + n
+     - Crossbar register
+     - ``wx * wy``, stage 2
+   * - 8 + n, 9 + n
+     - Two alignment registers
+     - times ``wz``, two stages
+   * - 10 + n, 11 + n
+     - Lane multiply, two stages
+     -
+   * - 12 + n
+     - Accumulate
+     -
+   * - 12 + N
+     - Sum of the lanes
+     -
+   * - 13 + N
+     - Correction added, queue read
+     -
+   * - 14 + N, 15 + N
+     - Rotation products, two stages
+     -
+   * - 16 + N
+     - Rotation sum into the output buffer, ``pt_valid``
+     -
+
+This gives ``16 + N`` edges, which is 24 with eight lanes and 32 with four,
+with no spare cycle. The weight path reaches the lanes at edge 9 + n, together
+with the node word of the same node cycle. The window start and the per-axis
+weights are loaded once a point and read during ``N`` cycles. The next point
+loads them at edge 4 + N and 5 + N, and the last reads of the previous point
+take place at that same edge, so they see the old values. The bank parity
+``p`` and the node cycle travel with the node pipeline, because the crossbar
+and the lanes need them after the next point has loaded its window.
+
+Each constant is read by one stage only: ``T0``, the three scales and offsets
+at edges 1 to 3, ``VDRIFT`` and ``Z0`` at edges 2 and 3, and ``COS`` and
+``SIN`` at the rotation. The four-entry coordinate queue holds ``x``, ``y``,
+``z``, the tag and the flags from edge 5 to edge 13 + N. At most three points
+are in it, since a point enters every ``N`` edges and stays ``8 + N`` edges.
+
+Memories and grid
+-----------------
+
+Node (ix, iy, iz) lives in bank ``b = {iz[0], iy[0], ix[0]}`` at address
+``{iz[3:1], iy[3:1], ix[3:1]}``. The window starts at ``i0`` on each axis and
+spans four nodes, two of each parity, so every bank holds exactly eight of the
+64 nodes of a point.
+
+In read cycle ``c = {cz, cy, cx}`` bank ``b`` reads the node whose offset on
+axis ``k`` is ``o_k = (b_k XOR i0_k[0]) + 2*c_k``, at index ``i0_k + o_k``.
+Since ``(i0_k + o_k)[0] = b_k``, the node is in bank ``b``. The crossbar sends
+bank ``b`` to lane ``l = b XOR p``, with ``p = {i0z[0], i0y[0], i0x[0]}``.
+Lane ``l`` then always sees the offsets ``o_k = l_k + 2*c_k``, so its weight in
+read cycle ``c`` is ``wx[lx + 2cx] * wy[ly + 2cy] * wz[lz + 2cz]``.
+
+With four lanes, node cycle ``n`` runs from 0 to 15, the read cycle is
+``c = n[3:1]`` and the half is ``h = n[0]``. The banks read only when ``h`` is
+0, so each bank is read every other cycle. The crossbar register is loaded with
+all eight words when ``h`` is 0 and held for two cycles. Lane ``j`` takes
+crossbar output ``j`` when ``h`` is 0 and output ``j + 4`` when ``h`` is 1,
+so it serves the offsets of lane ``l = j + 4h``.
+
+Port 1 of each macro (read only) serves the pipeline. Port 0 serves only grid
+writes, with ``web0`` tied low and ``dout0`` left open. The macro registers its
+inputs at the rising edge and gives read data after the falling edge, so the
+read data register sits beside the ``dout1`` pins and the wire has half a
+period. While ``scan_en`` is high, ``csb0`` and ``csb1`` are held high in the
+wrapper, so a scan shift never writes the grid.
+
+The address pins (``addr0``, ``addr1``, ``wmask0``) carry a 0.04 ns transition
+limit in the macro's Liberty. The wrapper ends each of these nets in a
+sky130_fd_sc_hd__inv_16 placed at the pin, driven by the inverted address.
+
+Stall and replay
+----------------
+
+One stall register in ``scc_stall`` enables every stage of the corrector
+pipeline, from the front end to the rotation, the read schedule and the read
+data registers. It is ungated and placed beside the macros. The output buffer,
+the grid write path, ``clu_ready``, the stall register, the replay registers,
+the monitor pipe, the AXI domain and the macro clocks are never stalled,
+because stalling them would deadlock the output, lose the write that caused
+the stall, or break the monitor bus's fixed delay.
+
+The stall register is set for the next cycle when ``rst_n`` is high and any of
+these holds:
+
+- ``CTRL.LOAD`` is set (as registered in the core domain),
+- a grid write has been taken by the core and its SRAM write edge is not yet
+  one edge behind,
+- the output buffer will hold two points after this edge.
+
+A point is pushed into the output buffer only at an unstalled edge, so a
+stalled rotation never presents a point twice. ``clu_ready`` is a register
+whose input is cleared by the stall register's input, so the cluster finder
+never sees ``clu_ready`` high in a cycle whose edge is stalled, and the input
+register loads on a transfer alone.
+
+The macro's input register is a pipeline stage that the stall cannot hold.
+Each bank therefore keeps an ungated replay register of the ``addr1`` and
+``csb1`` that the macro latched at the last edge. While the stall register is
+set, the pins are driven from the replay register, so the read in flight is
+repeated at every stalled edge, and its data are captured at the first free
+edge. The pins carry the next address again in the cycle before that edge.
+
+Grid write path
+---------------
+
+``scc_axi_regs`` decodes a grid write and hands it to ``scc_grid_write``,
+which holds address, data and strobes in the AXI domain and flips a request
+toggle. The core domain sees the toggle differ from its acknowledge toggle,
+copies the write into its own registers (edge ``w0``) and sets the stall. The
+macro latches the write at the next edge (``w1``), which is stalled, and writes
+at its falling edge. The acknowledge toggle flips at ``w1``. Edge ``w2`` is
+stalled too, so the replay read of that edge returns the new word. The AXI side
+sends B once acknowledge equals request.
+
+The clocks are synchronous and phase-aligned, so these crossings are timed by
+STA and need no synchronizer. The resets are handled so that a reset of one
+side alone never creates, repeats or silently drops a write:
+
+- The core registers ``rst_n`` and stretches it to two ``clk`` cycles
+  (``core_reset``), so every core reset is seen at an ``s_axi_aclk`` edge.
+- While ``core_reset`` is high, the AXI side clears its request toggle and
+  answers any write whose B has not been sent with SLVERR. It checks
+  ``core_reset`` before it compares the toggles, so a write that the core reset
+  dropped at a ``clk`` edge between two ``s_axi_aclk`` edges is never answered
+  OKAY.
+- The core registers ``s_axi_aresetn`` and, while either reset is low, clears
+  its acknowledge toggle and takes no new request. A write already copied into
+  the core registers completes.
+- While ``rst_n`` is low, grid writes are not accepted on AW.
+
+Clocks, resets and gating
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Registers
+   * - ``clk``
+     - ``clk``
+     - 12.475 ns
+     - pipeline, grid write core side, monitor bus, macro ``clk0`` and ``clk1``
+   * - ``s_axi_aclk``
+     - ``s_axi_aclk``
+     - 24.95 ns
+     - AXI slave, registers, grid write request side
+   * - scan shift
+     - both
+     - 50 ns
+     - every scan flop
+
+Both resets are synchronous and active low. Most registers sit behind
+sky130_fd_sc_hd__sdlclkp clock gates, whose test enable is tied to ``scan_en``
+so a shift clocks every flop. A synchronous reset reaches a register only
+through its clock, so the enable of every gate whose registers have a reset is
+forced on while that domain's reset is low. The gates of registers without a
+reset are not forced: the constant registers would otherwise take the write
+data bus during an AXI reset, and the pipeline's data registers need no reset
+because their valid bits have one.
+
+Full scan uses eight chains. Chains 0 to 6 hold ``clk`` flops and chain 7
+holds ``s_axi_aclk`` flops, so no chain mixes clocks. The chains are stitched
+by placement in the flow, and the RTL ties ``scan_out`` low.
+
+The monitor stages have no reset and no gate. The constant registers have no
+reset, so an AXI reset never changes a point in flight.
+
+Size
+----
+
+``LANES`` moves the size most. The plan is below, in cells of
+sky130_fd_sc_hd, against about 38,000 expected for the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Planned cells
+   * - ``scc_front_end``
+     - 3,000
+   * - ``scc_addr_weight``
+     - 4,000
+   * - ``scc_read_seq``
+     - 600
+   * - ``scc_sram_bank`` (x8)
+     - 300 each
+   * - ``scc_weight3d``
+     - 5,500
+   * - ``scc_crossbar``
+     - 2,200
+   * - ``scc_lane`` (x8)
+     - 1,900 each
+   * - ``scc_coord_queue``
+     - 500
+   * - ``scc_reduce``
+     - 1,200
+   * - ``scc_rotate``
+     - 3,500
+   * - ``scc_out_buffer``
+     - 400
+   * - ``scc_stall``
+     - 100
+   * - ``scc_monitor_pipe``
+     - 200
+   * - ``scc_axi_regs``
+     - 1,500
+   * - ``scc_grid_write``
+     - 400
+   * - Total at eight lanes
+     - about 40,700
