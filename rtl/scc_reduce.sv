@@ -1,0 +1,105 @@
+// Lane sums and the correction of the sector coordinates.
+module scc_reduce #(
+    parameter int LANES = 8
+) (
+    input  logic                   clk,
+    input  logic                   rst_n,
+    input  logic                   scan_en,
+    input  logic                   stall,
+    input  logic [LANES-1:0][27:0] sum_x,
+    input  logic [LANES-1:0][27:0] sum_y,
+    input  logic [LANES-1:0][27:0] sum_z,
+    input  logic                   sum_valid,
+    input  logic [95:0]            head_data,
+    output logic                   pop,
+    output logic [23:0]            corrected_x,
+    output logic [23:0]            corrected_y,
+    output logic [23:0]            corrected_z,
+    output logic [19:0]            tag,
+    output logic [3:0]             flags,
+    output logic                   out_valid,
+    output logic                   busy
+);
+
+    // CLOCK GATES
+
+    logic total_valid;
+    logic clk_valid;
+    logic clk_total;
+    logic clk_corrected;
+
+    scc_clock_gate u_cg_valid (
+        .clk      (clk),
+        .enable   (~stall | ~rst_n),
+        .scan_en  (scan_en),
+        .gated_clk(clk_valid)
+    );
+
+    scc_clock_gate u_cg_total (
+        .clk      (clk),
+        .enable   (sum_valid & ~stall),
+        .scan_en  (scan_en),
+        .gated_clk(clk_total)
+    );
+
+    scc_clock_gate u_cg_corrected (
+        .clk      (clk),
+        .enable   (pop),
+        .scan_en  (scan_en),
+        .gated_clk(clk_corrected)
+    );
+
+    // VALID
+
+    always_ff @(posedge clk_valid) begin
+        if (!rst_n) begin
+            total_valid <= 1'b0;
+            out_valid <= 1'b0;
+        end else begin
+            total_valid <= sum_valid;
+            out_valid <= total_valid;
+        end
+    end
+
+    assign pop = total_valid & ~stall;
+    assign busy = total_valid | out_valid;
+
+    // EDGE 12+N: LANE SUMS
+
+    // Only the correction, the sum shifted right by 12, is kept.
+    logic [27:0]        total_x;
+    logic [27:0]        total_y;
+    logic [27:0]        total_z;
+    logic signed [15:0] correction_x;
+    logic signed [15:0] correction_y;
+    logic signed [15:0] correction_z;
+
+    always_comb begin
+        total_x = '0;
+        total_y = '0;
+        total_z = '0;
+        for (int lane = 0; lane < LANES; lane++) begin
+            total_x = total_x + sum_x[lane];
+            total_y = total_y + sum_y[lane];
+            total_z = total_z + sum_z[lane];
+        end
+    end
+
+    always_ff @(posedge clk_total) begin
+        correction_x <= 16'(total_x >> 12);
+        correction_y <= 16'(total_y >> 12);
+        correction_z <= 16'(total_z >> 12);
+    end
+
+    // EDGE 13+N: CORRECTED COORDINATES
+
+    // The queue holds x zero-extended and y and z sign-extended to 24 bits.
+    always_ff @(posedge clk_corrected) begin
+        corrected_x <= head_data[23:0] + 24'(correction_x);
+        corrected_y <= head_data[47:24] + 24'(correction_y);
+        corrected_z <= head_data[71:48] + 24'(correction_z);
+        tag <= head_data[91:72];
+        flags <= head_data[95:92];
+    end
+
+endmodule
