@@ -317,3 +317,126 @@ sky130_fd_sc_hd, against about 38,000 expected for the block.
      - 400
    * - Total at eight lanes
      - about 40,700
+
+The trial synthesis gives about 64,000 cells at eight lanes, because the
+multipliers of the front end, the weights and the rotation are larger than
+planned. The counts by unit and the choice of ``LANES`` are recorded in the
+run records (*Trial synthesis and the lane count*). Eight lanes stay, because
+four lanes would halve the throughput below 10.02 M points/s and raise the
+latency to 32 cycles, and both are targets of the block.
+
+Interface budgets
+-----------------
+
+Every budget counts from the mean clock arrival at the registers, in both
+directions, with a sky130_fd_sc_hd__buf_4 driver and a 10 fF load at every
+port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Clock
+     - Input and output delay
+   * - Cluster input (``clu_*``)
+     - west
+     - ``clk``
+     - 5.0 ns
+   * - Point output (``pt_*``)
+     - east
+     - ``clk``
+     - 5.6 ns
+   * - Monitor bus (``mon_in``, ``mon_out``)
+     - north in, south out
+     - ``clk``
+     - 6.2 ns
+   * - AXI4-Lite (``s_axi_*``)
+     - south
+     - ``s_axi_aclk``
+     - 10.0 ns
+   * - ``rst_n``, scan ports
+     - south
+     - own clock
+     - 50% of the period
+
+Setup is timed at ss_100C_1v60 with 5% on-chip variation on cells and nets
+and 0.37 ns of uncertainty. Hold is timed there and at ff_n40C_1v95 with
+0.05 ns. The SRAM has only a typical view, so its arcs carry 10% instead. The
+modes are ``func`` (``scan_en`` held low) and ``shift`` (``scan_en`` held
+high, both clocks at 50 ns).
+
+Floorplan
+---------
+
+The block is one flat level. Utilization is the cell and macro area over the
+core area, as OpenROAD's ``initialize_floorplan`` computes it from the netlist
+at the floorplan stage. The trial netlist has 525,000 um2 of cells and eight
+macros of 284,538 um2 (683.1 um by 416.5 um), so 46% gives a core of about
+6.08 mm2. At 1.5:1, taller than wide, the core is about 2015 um wide and
+3019 um tall. The outline is fixed from the netlist at RTL freeze.
+
+.. code-block:: text
+
+    north    mon_in
+    +---------------------------------------------------+
+    | north channel 60 um                               |
+    | [bank 3 MX ]  central channel  [bank 7 R180]      |
+    | read ch. A     569 um          read ch. A         |
+    | [bank 2 R0 ]   read capture,   [bank 6 MY  ]      |
+    | write ch.      crossbar,       write ch.          |
+    | [bank 1 MX ]   lanes, stall,   [bank 5 R180]      |
+    | read ch. B     monitor 1       read ch. B         |
+    | [bank 0 R0 ]                   [bank 4 MY  ]      |
+    |                                                   |
+    |  front end  address/weight  reduce  rotate        |  east: pt_*
+    |  west: clu_*       out buffer                     |
+    |          AXI regs  grid write  monitor 2          |
+    +---------------------------------------------------+
+    south    s_axi_*, mon_out, clocks, resets, scan
+
+The macro field fills the north part in two columns of four, banks 0 to 3 in
+the west column and 4 to 7 in the east, bank 0 and 4 at the bottom. In R0 the
+port-1 pins lie on the top edge and the east side (except ``addr1[8:7]``, on
+the bottom edge) and the port-0 pins on the bottom edge and the west side. The
+west column is R0 or MX and the east column MY or R180, so port 1's side pins
+face the central channel. Rows 1 and 2 face one read channel with their
+port-1 edges, rows 3 and 4 the other, and rows 2 and 3 share a write channel.
+
+The channels are sized from track counts, taking half of the met1 to met4
+tracks as usable:
+
+- Central channel: the monitor bus (97), the read data (256), eight port-1
+  addresses with chip selects (80) and the write bus (53) run north and south
+  here, 486 nets at 1.63 usable tracks per um, so at least 298 um. The core
+  width leaves 569 um, which also holds the read capture and crossbar cells.
+- Read channels: 64 read data pins and their registers, about 72 nets, so
+  33 um of tracks. Global routing overflowed at the mouths of narrower
+  channels, so 60 um is kept.
+- Write channels: 64 ``din0`` pins, ``addr0[1:0]``, ``wmask0`` and
+  ``addr1[8:7]`` with their drivers, 60 um.
+- Outer channels: ``addr0[8:2]``, the chip selects and clocks on the outer
+  side with their drivers, about 40 nets, 40 um so that the rows there keep
+  their taps.
+
+The read edges of the macros are set 0.8 um above a multiple of the 6.9 um
+global routing cell, where the router reaches the ``dout1`` pins. Each
+address and mask pin driver and each read data register is placed at its pin
+before global placement, and the channels between the macros carry soft
+placement blockages so that the placer leaves them to the pin cells and the
+wires.
+
+The logic band in the south, about 1100 um tall, holds the units in data
+flow order from the west input to the east output, with the AXI register
+file at the south edge. Signals route on met1 to met4. met5 carries only the
+power straps.
+
+Power grid
+----------
+
+The supply nets are VPWR and VGND. Cells take met1 rails, joined to met4
+straps of 1.6 um at a pitch of 55.2 um where there are rows. met5 straps of
+1.6 um at a pitch of 27.2 um cross the whole block, are its supply pins and
+join each macro's met4 rings of ``vccd1`` and ``vssd1``. The static drop
+must stay within 3% per rail, with each SRAM counted at 8 mW. This share
+belongs to the block alone, since the chip's own grid drop adds to it.

@@ -1,0 +1,140 @@
+DESIGN_JSON ?= design.json
+THREADS ?= 8
+LANES ?=
+
+include flow/settings.mk
+
+design_key = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))[sys.argv[2]]; print(" ".join(value) if isinstance(value, list) else value)' $(DESIGN_JSON) $(1))
+
+export DESIGN_TOP := $(call design_key,top)
+export RTL_FILES := $(call design_key,files)
+export LANES
+export FLOW_DIR = flow
+export FUNC_SDC = constraints/func.sdc
+export SHIFT_SDC = constraints/shift.sdc
+
+BUILD ?= build/$(DESIGN_TOP)$(if $(LANES),-lanes$(LANES))
+export BUILD_DIR = $(BUILD)
+export REPORT_DIR = $(BUILD)/reports
+LOG_DIR = $(BUILD)/logs
+STAMP_DIR = $(BUILD)/stamps
+
+export NETLIST = $(BUILD)/1_synth.v
+export SRAM_LEF = $(BUILD)/views/$(SRAM).lef
+export SRAM_LIB = $(BUILD)/views/$(SRAM).lib
+VIEWS = $(SRAM_LEF) $(SRAM_LIB)
+COMMON = flow/load.tcl flow/rc.tcl $(FUNC_SDC)
+KIT = $(TECH_LEF) $(CELL_LEF) $(SLOW_LIB) $(FAST_LIB)
+
+.PHONY: all synth floorplan place_global check_place place check_floorplan layout_png clean_flow FORCE
+all: place
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_6_pdn.odb
+place_global: $(BUILD)/3_2_scan_chains.odb
+check_place: $(BUILD)/3_check.ok
+place: $(BUILD)/3_place.odb
+
+# RUN-TIME VIEWS
+# The SRAM Liberty limits its address and mask pins to 0.04 ns, which stops
+# repair_design at the slow corner. The flow reads a copy without that limit,
+# and the SDC holds those pins instead.
+$(SRAM_LIB): $(SRAM_LIB_KIT)
+	@mkdir -p $(@D)
+	sed -e '/max_transition *: *0.04 *;/d' $< > $@
+
+# The SRAM LEF has no antenna figures, so its input pins get a gate area that
+# lets the router and check_antennas protect the nets into them.
+$(SRAM_LEF): $(SRAM_LEF_KIT)
+	@mkdir -p $(@D)
+	sed -e 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
+
+# CONTENT STAMPS
+# A stage depends on a stamp that holds the hash of its inputs and settings.
+# The stamp is rewritten only when that hash changes, so a checkpoint that is
+# written again with the same content does not start the stages after it.
+define stamp
+$(STAMP_DIR)/$(1): FORCE | $(filter $(BUILD)/%,$(2))
+	@mkdir -p $$(@D)
+	@{ echo '$(3)'; sha256sum $(2); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call stamp,synth,$(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl $(SRAM_LIB),$(LANES) $(SLOW_LIB) $(SYNTH_DONT_USE) $(CLOCK_PERIOD_PS)))
+$(eval $(call stamp,floorplan,$(BUILD)/1_synth.v flow/floorplan.tcl $(COMMON) $(VIEWS),$(KIT) $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(CORE_MARGIN)))
+$(eval $(call stamp,scan,$(BUILD)/2_1_floorplan.odb flow/scan.tcl $(COMMON)))
+$(eval $(call stamp,macros,$(BUILD)/2_2_scan.odb flow/macros.tcl $(COMMON)))
+$(eval $(call stamp,pins,$(BUILD)/2_3_macros.odb flow/pins.tcl $(COMMON),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
+$(eval $(call stamp,tapcell,$(BUILD)/2_4_pins.odb flow/tapcell.tcl $(COMMON)))
+$(eval $(call stamp,pdn,$(BUILD)/2_5_tapcell.odb flow/pdn.tcl $(COMMON),$(SUPPLY_LAYER)))
+$(eval $(call stamp,place_global,$(BUILD)/2_6_pdn.odb flow/place_global.tcl $(COMMON),$(PLACE_DENSITY) $(THREADS)))
+$(eval $(call stamp,scan_chains,$(BUILD)/3_1_place_global.odb flow/scan_chains.tcl $(COMMON)))
+$(eval $(call stamp,check_place,$(BUILD)/3_2_scan_chains.odb flow/check_place.tcl $(COMMON) $(SHIFT_SDC)))
+$(eval $(call stamp,place,$(BUILD)/3_2_scan_chains.odb flow/place.tcl $(COMMON),$(THREADS)))
+
+# STAGES
+# Each stage reads the checkpoint before it and writes its own. The redo-NAME
+# targets run one stage again from the checkpoint that is already there.
+openroad = mkdir -p $(LOG_DIR) $(REPORT_DIR) && IN_DB=$(2) OUT_DB=$(3) \
+    openroad -exit -no_init -no_splash -threads $(THREADS) -log $(LOG_DIR)/$(1).log flow/$(1).tcl
+
+$(BUILD)/1_synth.v: $(STAMP_DIR)/synth
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	NETLIST=$@.tmp yosys -q -l $(LOG_DIR)/synth.log -c flow/synth.tcl
+	mv $@.tmp $@
+
+$(BUILD)/2_1_floorplan.odb: $(STAMP_DIR)/floorplan
+	$(call openroad,floorplan,,$@)
+
+define stage
+$(BUILD)/$(3): $(STAMP_DIR)/$(1)
+	$$(call openroad,$(1),$(BUILD)/$(2),$$@)
+redo-$(1):
+	$$(call openroad,$(1),$(BUILD)/$(2),$(BUILD)/$(3))
+.PHONY: redo-$(1)
+endef
+
+$(eval $(call stage,scan,2_1_floorplan.odb,2_2_scan.odb))
+$(eval $(call stage,macros,2_2_scan.odb,2_3_macros.odb))
+$(eval $(call stage,pins,2_3_macros.odb,2_4_pins.odb))
+$(eval $(call stage,tapcell,2_4_pins.odb,2_5_tapcell.odb))
+$(eval $(call stage,pdn,2_5_tapcell.odb,2_6_pdn.odb))
+$(eval $(call stage,place_global,2_6_pdn.odb,3_1_place_global.odb))
+$(eval $(call stage,scan_chains,3_1_place_global.odb,3_2_scan_chains.odb))
+$(eval $(call stage,place,3_2_scan_chains.odb,3_place.odb))
+
+# The placement check runs once for each mode and leaves a marker when both
+# pass.
+$(BUILD)/3_check.ok: $(STAMP_DIR)/check_place
+	@rm -f $@
+	for mode in func shift; do \
+	    CHECK_MODE=$$mode IN_DB=$(BUILD)/3_2_scan_chains.odb openroad -exit -no_init -no_splash \
+	        -threads $(THREADS) -log $(LOG_DIR)/check_place_$$mode.log flow/check_place.tcl || exit 1; \
+	done
+	cat $(REPORT_DIR)/check_place_func.txt $(REPORT_DIR)/check_place_shift.txt > $@
+
+redo-synth:
+	yosys -q -l $(LOG_DIR)/synth.log -c flow/synth.tcl
+redo-floorplan:
+	$(call openroad,floorplan,,$(BUILD)/2_1_floorplan.odb)
+.PHONY: redo-synth redo-floorplan
+
+# CHECKS AND PICTURES
+check_floorplan: $(BUILD)/3_2_scan_chains.odb
+	PLACED_DB=$< FLOORPLAN_DB=$(BUILD)/2_1_floorplan.odb \
+	    openroad -exit -no_init -no_splash -log $(LOG_DIR)/check_floorplan.log scripts/check_floorplan.tcl
+
+layout_png: $(BUILD)/3_place.odb
+	openroad -python -no_splash scripts/layout_png.py $< $(BUILD)/layout.png 800
+
+clean_flow:
+	rm -rf $(BUILD)
+
+FORCE:
+
+# CONTINUOUS INTEGRATION
+# Function checks with mutants, the flow through the placement check, the
+# early sign-off of the placed database and the floorplan check.
+ci:
+	THREADS=$(THREADS) bash scripts/ci.sh
+.PHONY: ci

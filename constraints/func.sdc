@@ -1,0 +1,77 @@
+# CLOCKS
+set core_period 12.475
+set axi_period 24.95
+
+create_clock -name clk -period $core_period [get_ports clk]
+# s_axi_aclk rises on every other rising edge of clk, from the same source and
+# in phase, so paths between the two domains are timed like any other path.
+create_clock -name s_axi_aclk -period $axi_period [get_ports s_axi_aclk]
+set_clock_uncertainty -setup 0.37 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# MODE
+# Functional mode keeps every scan multiplexer and clock gate test enable off.
+set_case_analysis 0 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+# The SRAM comes with a typical view only, so its arcs carry 10% each way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 [all_inputs]
+set_load 0.010 [all_outputs]
+
+# SLEW LIMIT
+# This limit also stands on the SRAM address and mask pins wherever their
+# Liberty limit of 0.04 ns is set aside for a pin that no cell can meet.
+set_max_transition 1.0 [current_design]
+
+# PORT DELAYS
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set axi [at_mean_arrival s_axi_aclk]
+
+proc set_port_budget {clock budget inputs outputs} {
+    if {[llength $inputs]} {
+        set_input_delay {*}$clock -max $budget $inputs
+        set_input_delay {*}$clock -min 0.0 $inputs
+    }
+    if {[llength $outputs]} {
+        set_output_delay {*}$clock -max $budget $outputs
+        set_output_delay {*}$clock -min 0.0 $outputs
+    }
+}
+
+# CLUSTER INPUT
+set_port_budget $core 5.0 [get_ports {clu_valid clu_data[*]}] [get_ports clu_ready]
+
+# POINT OUTPUT
+set_port_budget $core 5.6 [get_ports pt_ready] [get_ports {pt_valid pt_data[*]}]
+
+# MONITOR PASS-THROUGH
+set_port_budget $core 6.2 [get_ports {mon_in[*]}] [get_ports {mon_out[*]}]
+
+# AXI4-LITE
+set axi_ports {s_axi_aw* s_axi_w* s_axi_b* s_axi_arvalid s_axi_arready s_axi_araddr[*] s_axi_r*}
+set_port_budget $axi 10.0 \
+    [get_ports -filter "direction == input" $axi_ports] \
+    [get_ports -filter "direction == output" $axi_ports]
+
+# RESETS
+set_port_budget $core [expr {0.5 * $core_period}] [get_ports rst_n] {}
+set_port_budget $axi [expr {0.5 * $axi_period}] [get_ports s_axi_aresetn] {}
+
+# SCAN
+# Chain 7 holds the s_axi_aclk registers, the other chains the clk registers.
+set_port_budget $core [expr {0.5 * $core_period}] \
+    [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}] \
+    [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_port_budget $axi [expr {0.5 * $axi_period}] [get_ports {scan_in[7]}] [get_ports {scan_out[7]}]

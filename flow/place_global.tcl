@@ -1,0 +1,160 @@
+source $::env(FLOW_DIR)/load.tcl
+load_checkpoint $::env(IN_DB)
+read_constraints
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# FREE SITES
+set rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+set row_ys [lsort -integer [dict keys $rows]]
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+set taken {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "NONE" || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+proc is_free {y x0 x1} {
+    if {![dict exists $::taken $y]} { return 1 }
+    foreach span [dict get $::taken $y] {
+        if {$x0 < [lindex $span 1] && $x1 > [lindex $span 0]} { return 0 }
+    }
+    return 1
+}
+
+# Put a cell on the free site nearest to a point, legal and fixed.
+proc place_near {inst x y} {
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set target [expr {$y - $height / 2}]
+    set index [lsearch -sorted -integer -bisect $::row_ys $target]
+    set best {}
+    set best_cost 1e12
+    for {set step 0} {$step < [llength $::row_ys]} {incr step} {
+        set tried 0
+        foreach i [list [expr {$index - $step}] [expr {$index + 1 + $step}]] {
+            if {$i < 0 || $i >= [llength $::row_ys]} continue
+            set row_y [lindex $::row_ys $i]
+            set dy [expr {abs($row_y - $target)}]
+            if {$dy >= $best_cost} continue
+            incr tried
+            foreach segment [dict get $::rows $row_y] {
+                lassign $segment row_x0 row_x1 orient
+                set start [expr {$row_x0 + round(($x - $width / 2 - $row_x0) / double($::site)) * $::site}]
+                set reach [expr {max($row_x1 - $start, $start - $row_x0)}]
+                for {set shift 0} {$shift * $::site < min($best_cost, $reach)} {incr shift} {
+                    foreach x0 [list [expr {$start + $shift * $::site}] [expr {$start - $shift * $::site}]] {
+                        set x1 [expr {$x0 + $width}]
+                        if {$x0 < $row_x0 || $x1 > $row_x1 || ![is_free $row_y $x0 $x1]} continue
+                        set cost [expr {$dy + abs($x0 + $width / 2 - $x)}]
+                        if {$cost < $best_cost} {
+                            set best_cost $cost
+                            set best [list $x0 $row_y $orient]
+                        }
+                    }
+                }
+            }
+        }
+        if {!$tried && $step > 0} break
+    }
+    if {$best eq {}} { error "no free site for [$inst getName]" }
+    lassign $best x0 row_y orient
+    $inst setOrient $orient
+    $inst setLocation $x0 $row_y
+    $inst setPlacementStatus FIRM
+    dict lappend ::taken $row_y [list $x0 [expr {$x0 + $width}]]
+    lappend ::fixed $inst
+    return [expr {$best_cost / double($::dbu)}]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} { return [$iterm getInst] }
+    }
+    error "net [$net getName] has no driver"
+}
+
+proc centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# PIN-SIDE CELLS
+# The SRAM address and mask pins have a 0.04 ns slew limit, measured from 10%
+# to 90%, which is 0.03 ns in the cell library's 20% to 80%. At the slow
+# corner only clkinv_16 reaches it into one pin, with an input slew near
+# 0.06 ns. So each pin driver of the RTL (found by the net that it drives)
+# becomes a clkinv_16, is fixed next to its pin, and gets a buf_12 fixed
+# beside it as its own driver. Each read data register (found by the dout1
+# net into its D pin) is fixed next to its pin too, because the read data
+# leave the SRAM late in the cycle.
+set pin_driver [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
+set report [open $::env(REPORT_DIR)/pin_cells.txt w]
+set fixed {}
+set drivers 0
+set registers 0
+foreach sram [$block getInsts] {
+    if {![[$sram getMaster] isBlock]} continue
+    foreach iterm [$sram getITerms] {
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {$net eq "NULL"} continue
+        if {[regexp {^(addr0|addr1|wmask0)\[} $pin]} {
+            foreach other [$net getITerms] {
+                if {[$other getIoType] ne "OUTPUT"} continue
+                set driver [$other getInst]
+                if {![string match sky130_fd_sc_hd__inv_* [[$driver getMaster] getName]]} {
+                    error "[$sram getName]/$pin is driven by [$driver getName], not by an inverter"
+                }
+                $driver swapMaster $pin_driver
+                set distance [place_near $driver {*}[centre $iterm]]
+                $net setDoNotTouch 1
+                set input [$driver findITerm A]
+                set name [$driver getName]
+                insert_buffer -buffer_cell sky130_fd_sc_hd__buf_12 -load_pins [get_pins $name/A] \
+                    -buffer_name predrive_$drivers -net_name predrive_$drivers
+                place_near [driver_of [$input getNet]] {*}[centre $input]
+                [$input getNet] setDoNotTouch 1
+                $driver setDoNotTouch 1
+                puts $report [format "driver    %-40s %-10s %6.1f um" [$sram getName] $pin $distance]
+                incr drivers
+            }
+        } elseif {[regexp {^dout1\[} $pin]} {
+            foreach other [$net getITerms] {
+                set load [$other getInst]
+                if {$load eq $sram || [[$other getMTerm] getName] ne "D"} continue
+                set distance [place_near $load {*}[centre $iterm]]
+                puts $report [format "register  %-40s %-10s %6.1f um" [$sram getName] $pin $distance]
+                incr registers
+            }
+        }
+    }
+}
+close $report
+puts "placed $drivers SRAM pin drivers and $registers read data registers"
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+global_connect
+
+# The read data registers may move again in detailed placement and repair.
+foreach inst $fixed {
+    if {[[$inst getMaster] isSequential]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# LEGALIZATION
+# The scan chains are ordered, and the floorplan and tap checks judged, on
+# legal positions.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+
+write_db $::env(OUT_DB)

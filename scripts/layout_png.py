@@ -1,0 +1,107 @@
+import struct
+import sys
+import zlib
+
+import numpy
+import odb
+
+BACKGROUND = (24, 24, 30)
+CORE = (40, 40, 50)
+LOGIC = (70, 150, 230)
+FLOPS = (240, 170, 60)
+MACRO = (110, 110, 120)
+MACRO_EDGE = (190, 190, 200)
+READ_EDGE = (230, 70, 70)
+PIN_CELLS = (250, 240, 90)
+PIN = (240, 240, 240)
+
+
+def write_png(path, image):
+    height, width, _ = image.shape
+    rows = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
+
+    def chunk(kind, data):
+        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data))
+
+    with open(path, "wb") as file:
+        file.write(b"\x89PNG\r\n\x1a\n")
+        file.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+        file.write(chunk(b"IDAT", zlib.compress(rows, 9)))
+        file.write(chunk(b"IEND", b""))
+
+
+def main():
+    database_path, png_path = sys.argv[1], sys.argv[2]
+    height = int(sys.argv[3]) if len(sys.argv) > 3 else 800
+
+    database = odb.dbDatabase.create()
+    odb.read_db(database, database_path)
+    block = database.getChip().getBlock()
+    die = block.getDieArea()
+    scale = height / die.dy()
+    width = int(round(die.dx() * scale))
+
+    def pixels(box):
+        x0 = int((box.xMin() - die.xMin()) * scale)
+        x1 = max(x0 + 1, int((box.xMax() - die.xMin()) * scale))
+        y0 = int((die.yMax() - box.yMax()) * scale)
+        y1 = max(y0 + 1, int((die.yMax() - box.yMin()) * scale))
+        return x0, x1, y0, y1
+
+    image = numpy.zeros((height, width, 3), dtype=numpy.float32)
+    image[:, :] = BACKGROUND
+    x0, x1, y0, y1 = pixels(block.getCoreArea())
+    image[y0:y1, x0:x1] = CORE
+
+    # CELL DENSITY
+    logic = numpy.zeros((height, width), dtype=numpy.float32)
+    flops = numpy.zeros((height, width), dtype=numpy.float32)
+    pixel_area = (1.0 / scale) ** 2
+    fixed = []
+    macros = []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock():
+            macros.append(inst)
+            continue
+        if not inst.isPlaced() or "tapvpwrvgnd" in master.getName():
+            continue
+        if inst.getPlacementStatus() == "FIRM":
+            fixed.append(inst)
+        box = inst.getBBox()
+        column = min(width - 1, int(((box.xMin() + box.xMax()) / 2 - die.xMin()) * scale))
+        row = min(height - 1, int((die.yMax() - (box.yMin() + box.yMax()) / 2) * scale))
+        target = flops if master.isSequential() else logic
+        target[row, column] += master.getWidth() * master.getHeight() / pixel_area
+    total = numpy.clip(logic + flops, 0.0, 1.0)
+    share = numpy.where(logic + flops > 0, flops / numpy.maximum(logic + flops, 1e-9), 0.0)
+    colour = (1 - share)[:, :, None] * numpy.array(LOGIC) + share[:, :, None] * numpy.array(FLOPS)
+    image = image * (1 - total[:, :, None]) + colour * total[:, :, None]
+
+    # SRAMS
+    # The read port (dout1) lies on the top edge in R0 and MY.
+    for inst in macros:
+        x0, x1, y0, y1 = pixels(inst.getBBox())
+        image[y0:y1, x0:x1] = MACRO
+        image[y0:y1, [x0, x1 - 1]] = MACRO_EDGE
+        image[[y0, y1 - 1], x0:x1] = MACRO_EDGE
+        edge = slice(y0, y0 + 3) if inst.getOrient() in ("R0", "MY") else slice(y1 - 3, y1)
+        image[edge, x0:x1] = READ_EDGE
+    for inst in fixed:
+        x0, x1, y0, y1 = pixels(inst.getBBox())
+        image[y0:y1, x0:x1] = PIN_CELLS
+
+    # PINS
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        for pin in bterm.getBPins():
+            box = pin.getBBox()
+            x0, x1, y0, y1 = pixels(box)
+            image[max(0, y0 - 1):y1 + 1, max(0, x0 - 1):x1 + 1] = PIN
+
+    write_png(png_path, numpy.clip(image, 0, 255).astype(numpy.uint8))
+    print(f"{png_path}: {width} x {height} px")
+
+
+main()
