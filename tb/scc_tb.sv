@@ -1519,6 +1519,85 @@ module scc_tb;
     expect_idle_status();
   endtask
 
+  // RANDOM SCALES
+  function automatic longint random_target();
+    return U_MIN + longint'($urandom % (U_MAX - U_MIN + 1));
+  endfunction
+
+  // The bits that a shift drops lie within 2**closeness of a carry into the kept bits, on
+  // either side, where a wrong low product bit moves the result.
+  function automatic bit near_carry(longint product, int shift, int closeness);
+    longint unit = longint'(1) << shift;
+    longint band = longint'(1) << closeness;
+    longint low  = product & (unit - 1);
+    return low < band || low >= unit - band;
+  endfunction
+
+  // Every scale is drawn over its whole field. The offsets of y and t place zero inside the
+  // clamp range, and the offset of x places some row there, so that clusters can be found.
+  function automatic constants_t random_scaled_constants();
+    constants_t c;
+    longint scale;
+    c.t0     = 20'($urandom);
+    c.vdrift = 16'($urandom);
+    c.z0     = 24'($urandom);
+    c.cosine = 18'($urandom);
+    c.sine   = 18'($urandom);
+    for (int axis = 0; axis < 3; axis++)
+      do
+        c.scale[axis] = 18'($urandom);
+      while (c.scale[axis] == '0);
+    c.offset[1] = 20'(random_target());
+    c.offset[2] = 20'(random_target());
+
+    // row 0 always leaves the offset within its 20 bits
+    scale = sign_extend(longint'(c.scale[0]), 18);
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      logic [7:0] row = (attempt == 19) ? 8'd0 : 8'($urandom);
+      longint radius = cluster_state(c, 64'(row)).x;
+      longint offset = random_target() - ((radius * scale) >>> 16);
+      if (offset >= -524288 && offset < 524288) begin
+        c.offset[0] = 20'(offset);
+        break;
+      end
+    end
+    return c;
+  endfunction
+
+  // A cluster aimed inside the clamp range on every axis, with its y product near a carry and
+  // its t product near a carry of either uz or z
+  function automatic logic [63:0] scaled_cluster(constants_t c, logic [7:0] rows [$]);
+    logic [7:0] row   = rows[$urandom % rows.size()];
+    longint factor    = (row < 63) ? 2 : 3;
+    longint scale_y   = sign_extend(longint'(c.scale[1]), 18);
+    longint scale_t   = sign_extend(longint'(c.scale[2]), 18);
+    longint vdrift    = sign_extend(longint'(c.vdrift), 16);
+    bit     drift     = ($urandom % 2 == 0) && vdrift != 0;
+    int     closeness = 7 + $urandom % 7;
+    longint pad;
+    longint time_;
+
+    pad = ((random_target() - sign_extend(longint'(c.offset[1]), 20)) * 65536) / (factor * scale_y);
+    pad = (pad < -32768) ? -32768 : (pad > 32767) ? 32767 : pad;
+    for (int step = 0; step < 4096; step++) begin
+      if (near_carry(factor * pad * scale_y, 16, closeness))
+        break;
+      pad = (pad == 32767) ? -32768 : pad + 1;
+    end
+
+    time_ = longint'(c.t0) +
+            ((random_target() - sign_extend(longint'(c.offset[2]), 20)) * 65536) / scale_t;
+    time_ = (time_ < 0) ? 0 : (time_ > 1048575) ? 1048575 : time_;
+    for (int step = 0; step < 4096; step++) begin
+      longint t = sign_extend(time_ - longint'(c.t0), 21);
+      if (drift ? near_carry(t * vdrift, 12, closeness - 4) : near_carry(t * scale_t, 16, closeness))
+        break;
+      time_ = (time_ + 1) % 1048576;
+    end
+
+    return {20'($urandom), 20'(time_), 16'(pad), row};
+  endfunction
+
   // TEST: GRID EDGES AND FIELD LIMITS
   task automatic test_edges();
     constants_t base;
@@ -1583,6 +1662,19 @@ module scc_tb;
       end
       write_constants(wild);
       stream_remaining = 20;
+      drain();
+    end
+
+    phase = "random scales";
+    for (int set = 0; set < 24; set++) begin
+      constants_t scaled = random_scaled_constants();
+      logic [7:0] rows [$];
+      write_constants(scaled);
+      for (int row = 0; row < 256; row++)
+        if (!cluster_state(scaled, 64'(row)).clamped[0])
+          rows.push_back(8'(row));
+      for (int i = 0; i < 16; i++)
+        cluster_queue.push_back(scaled_cluster(scaled, rows));
       drain();
     end
     write_constants(base);
