@@ -26,10 +26,10 @@ module scc_addr_weight (
 
     // Wallace reduction of the first `used` rows to a sum and a carry row.
     function automatic logic [1:0][35:0] reduce_rows(
-        input logic [13:0][35:0] rows,
+        input logic [23:0][35:0] rows,
         input int                used
     );
-        logic [13:0][35:0] level;
+        logic [23:0][35:0] level;
         int                count;
         int                next;
         level = rows;
@@ -87,12 +87,16 @@ module scc_addr_weight (
         return (longint'(1) << shift) - (longint'(1) << (shift + 16));
     endfunction
 
+    // P3 reaches edge 5 as a pair S + C + carry. -(S << k) and -(C << k) enter
+    // inverted, and -(carry << k) as the inverted bit minus 2**k.
     function automatic longint weight0_constant();
         longint total;
         total = 64'd43690 * 64'd65536;
         total = total + inverted_row_offset(17);
         total = total + inverted_row_offset(1);
-        for (int k = 1; k < 16; k += 2) total = total + inverted_row_offset(k);
+        for (int k = 1; k < 16; k += 2) begin
+            total = total + 2 * inverted_row_offset(k) - (longint'(1) << k);
+        end
         return total;
     endfunction
 
@@ -100,16 +104,15 @@ module scc_addr_weight (
         longint total;
         total = 64'd43690 * 64'd262144;
         total = total + inverted_row_offset(18);
-        total = total + inverted_row_offset(1);
+        total = total + 2 * inverted_row_offset(1) - 2;
         return total;
     endfunction
 
     function automatic longint weight2_constant();
         longint total;
         total = 64'd43690 * 64'd65536;
-        total = total + inverted_row_offset(17);
-        total = total + inverted_row_offset(1);
-        total = total + inverted_row_offset(1);
+        total = total + 2 * inverted_row_offset(17) - (longint'(1) << 17);
+        total = total + 2 * inverted_row_offset(1);
         return total;
     endfunction
 
@@ -135,9 +138,12 @@ module scc_addr_weight (
     // CLOCK GATES
 
     logic valid5;
+    logic valid6;
     logic clk_valid;
     logic clk_window;
     logic clk_shared;
+    logic clk_products;
+    logic clk_shared_products;
     logic clk_weight;
     logic clk_weight_z;
 
@@ -162,16 +168,30 @@ module scc_addr_weight (
         .gated_clk(clk_shared)
     );
 
-    scc_clock_gate u_cg_weight (
+    scc_clock_gate u_cg_products (
         .clk      (clk),
         .enable   (out_valid4 & ~stall),
+        .scan_en  (scan_en),
+        .gated_clk(clk_products)
+    );
+
+    scc_clock_gate u_cg_shared_products (
+        .clk      (clk),
+        .enable   ((out_valid4 | valid5) & ~stall),
+        .scan_en  (scan_en),
+        .gated_clk(clk_shared_products)
+    );
+
+    scc_clock_gate u_cg_weight (
+        .clk      (clk),
+        .enable   (valid5 & ~stall),
         .scan_en  (scan_en),
         .gated_clk(clk_weight)
     );
 
     scc_clock_gate u_cg_weight_z (
         .clk      (clk),
-        .enable   (valid5 & ~stall),
+        .enable   (valid6 & ~stall),
         .scan_en  (scan_en),
         .gated_clk(clk_weight_z)
     );
@@ -182,13 +202,15 @@ module scc_addr_weight (
         if (!rst_n) begin
             out_valid4 <= 1'b0;
             valid5 <= 1'b0;
+            valid6 <= 1'b0;
         end else begin
             out_valid4 <= in_valid;
             valid5 <= out_valid4;
+            valid6 <= valid5;
         end
     end
 
-    assign busy = out_valid4 | valid5;
+    assign busy = out_valid4 | valid5 | valid6;
 
     // CLAMP AND WINDOW
 
@@ -216,8 +238,10 @@ module scc_addr_weight (
 
     // WEIGHT DATAPATHS
 
-    // Datapath 0 serves axis x. Datapath 1 serves y at edges 4 and 5, then z
-    // at edges 5 and 6, since the z weights are first read one edge later.
+    // The weights take three stages: T, P2 and the cube at edge 4, the
+    // products 43690 * Nk at edge 5 and w0 to w3 at edge 6. Datapath 0 serves
+    // axis x. Datapath 1 serves y at edges 4 to 6 and z at edges 5 to 7,
+    // since the z weights are first read one edge later.
     logic [1:0][11:0]      operand;
     logic [1:0]            operand_below;
     logic [1:0]            operand_above;
@@ -232,14 +256,25 @@ module scc_addr_weight (
 
     for (genvar path = 0; path < 2; path++) begin : g_path
 
-        // T, P2 and P3
+        logic clk_stage4;
+        logic clk_stage5;
+
+        if (path == 0) begin : g_clock_x
+            assign clk_stage4 = clk_window;
+            assign clk_stage5 = clk_products;
+        end else begin : g_clock_yz
+            assign clk_stage4 = clk_shared;
+            assign clk_stage5 = clk_shared_products;
+        end
+
+        // Edge 4: T, P2 and the cube in carry-save form
 
         logic [5:0]        digit_high;
         logic [5:0]        digit_low;
-        logic [13:0][35:0] cube_rows;
+        logic [23:0][35:0] cube_rows;
         logic [1:0][35:0]  cube_pair;
-        logic [35:0]       cube;
-        logic [13:0][35:0] square_rows;
+        logic              cube_carry;
+        logic [23:0][35:0] square_rows;
         logic [1:0][35:0]  square_pair;
         logic [23:0]       square;
 
@@ -257,9 +292,7 @@ module scc_addr_weight (
                 cube_rows[8+j] = digit_high[j] ? 36'(triple_square_of(digit_low)) << (6 + j) : '0;
             end
             cube_pair = reduce_rows(cube_rows, 14);
-        end
 
-        always_comb begin
             square_rows = '0;
             square_rows[0] = 36'(square_of(digit_high)) << 12;
             square_rows[1] = 36'(square_of(digit_low));
@@ -269,60 +302,61 @@ module scc_addr_weight (
             square_pair = reduce_rows(square_rows, 8);
         end
 
-        assign cube = cube_pair[0] + cube_pair[1];
+        assign cube_carry = 1'((21'(cube_pair[0][19:0]) + 21'(cube_pair[1][19:0])) >> 20);
         assign square = 24'(square_pair[0] + square_pair[1]);
 
-        // The clamp selects the values of T = 0 and T = 4095 after the products.
+        // P3 = cube_sum + cube_spill + cube_low, bits 35:20 of the cube. The
+        // clamp selects the values of T = 0 and T = 4095 after the products.
         logic [11:0] fraction;
         logic [15:0] p2;
-        logic [15:0] p3;
-        logic        clk_path;
+        logic [15:0] cube_sum;
+        logic [15:0] cube_spill;
+        logic        cube_low;
 
-        if (path == 0) begin : g_clock_x
-            assign clk_path = clk_window;
-        end else begin : g_clock_yz
-            assign clk_path = clk_shared;
-        end
-
-        always_ff @(posedge clk_path) begin
+        always_ff @(posedge clk_stage4) begin
             if (operand_below[path]) begin
                 fraction <= 12'd0;
                 p2 <= 16'd0;
-                p3 <= 16'd0;
+                cube_sum <= 16'd0;
+                cube_spill <= 16'd0;
+                cube_low <= 1'b0;
             end else if (operand_above[path]) begin
                 fraction <= 12'd4095;
                 p2 <= 16'd65504;
-                p3 <= 16'd65488;
+                cube_sum <= 16'd65488;
+                cube_spill <= 16'd0;
+                cube_low <= 1'b0;
             end else begin
                 fraction <= operand[path];
                 p2 <= 16'(square >> 8);
-                p3 <= 16'(cube >> 20);
+                cube_sum <= cube_pair[0][35:20];
+                cube_spill <= cube_pair[1][35:20];
+                cube_low <= cube_carry;
             end
         end
 
-        // w0 to w3
+        // Edge 5: the products 43690 * Nk in carry-save form
 
-        // Every product 43690 * Nk is formed as a carry-save pair. Since
-        // 3 * 43690 = 2**17 - 2, the products of N1 and N2 are shifted P terms.
+        // Since 3 * 43690 = 2**17 - 2, the products of N1 and N2 are shifted
+        // P terms. Every 16-bit term of negative weight enters inverted and
+        // the constant row corrects it.
         logic [15:0]       p1;
         logic [15:0]       p1_inverted;
         logic [15:0]       p2_inverted;
-        logic [15:0]       p3_inverted;
-        logic [13:0][35:0] rows0;
-        logic [13:0][35:0] rows1;
-        logic [13:0][35:0] rows2;
+        logic [15:0]       sum_inverted;
+        logic [15:0]       spill_inverted;
+        logic              low_inverted;
+        logic [23:0][35:0] rows0;
+        logic [23:0][35:0] rows1;
+        logic [23:0][35:0] rows2;
         logic [2:0][1:0][35:0] pair;
-        logic [2:0]        carry;
-        logic [2:0][15:0]  high_sum;
-        logic [15:0]       w0;
-        logic [15:0]       w1;
-        logic [15:0]       w2;
-        logic [15:0]       w3;
 
         assign p1 = {fraction, 4'b0000};
         assign p1_inverted = ~p1;
         assign p2_inverted = ~p2;
-        assign p3_inverted = ~p3;
+        assign sum_inverted = ~cube_sum;
+        assign spill_inverted = ~cube_spill;
+        assign low_inverted = ~cube_low;
 
         always_comb begin
             // 43690 * N0 = 43690 * 2**16 + (2**17 - 2) * (P2 - P1) - 43690 * P3
@@ -333,57 +367,98 @@ module scc_addr_weight (
             rows0[3] = 36'(p2_inverted) << 1;
             rows0[4] = 36'(p1) << 1;
             for (int k = 0; k < 8; k++) begin
-                rows0[5+k] = 36'(p3_inverted) << (2 * k + 1);
+                rows0[5+k] = 36'(sum_inverted) << (2 * k + 1);
+                rows0[13+k] = 36'(spill_inverted) << (2 * k + 1);
             end
-            pair[0] = reduce_rows(rows0, 13);
+            rows0[21] = cube_low ? '0 : 36'(16'hAAAA);
+            pair[0] = reduce_rows(rows0, 22);
 
             // 43690 * N1 = 43690 * 2**18 - (2**18 - 4) * P2 + (2**17 - 2) * P3
             rows1 = '0;
             rows1[0] = WEIGHT1_BASE;
             rows1[1] = 36'(p2_inverted) << 18;
             rows1[2] = 36'(p2) << 2;
-            rows1[3] = 36'(p3) << 17;
-            rows1[4] = 36'(p3_inverted) << 1;
-            pair[1] = reduce_rows(rows1, 5);
+            rows1[3] = 36'(cube_sum) << 17;
+            rows1[4] = 36'(cube_spill) << 17;
+            rows1[5] = 36'(sum_inverted) << 1;
+            rows1[6] = 36'(spill_inverted) << 1;
+            rows1[7] = (36'(cube_low) << 17) | (36'(low_inverted) << 1);
+            pair[1] = reduce_rows(rows1, 8);
 
             // 43690 * N2 = 43690 * 2**16 + (2**17 - 2) * (P1 + P2 - P3)
             rows2 = '0;
             rows2[0] = WEIGHT2_BASE;
             rows2[1] = 36'(p1) << 17;
             rows2[2] = 36'(p2) << 17;
-            rows2[3] = 36'(p3_inverted) << 17;
-            rows2[4] = 36'(p1_inverted) << 1;
-            rows2[5] = 36'(p2_inverted) << 1;
-            rows2[6] = 36'(p3) << 1;
-            pair[2] = reduce_rows(rows2, 7);
+            rows2[3] = 36'(sum_inverted) << 17;
+            rows2[4] = 36'(spill_inverted) << 17;
+            rows2[5] = 36'(p1_inverted) << 1;
+            rows2[6] = 36'(p2_inverted) << 1;
+            rows2[7] = 36'(cube_sum) << 1;
+            rows2[8] = 36'(cube_spill) << 1;
+            rows2[9] = (36'(low_inverted) << 17) | (36'(cube_low) << 1);
+            pair[2] = reduce_rows(rows2, 10);
         end
 
-        // wk is bits 33:18 of each pair. The carry into bit 18 is formed
-        // apart, so that w3 takes the three pairs without waiting for wk.
-        for (genvar k = 0; k < 3; k++) begin : g_carry
-            assign carry[k] = 1'((19'(pair[k][0][17:0]) + 19'(pair[k][1][17:0])) >> 18);
-            assign high_sum[k] = 16'((pair[k][0] + pair[k][1]) >> 18);
+        // wk is bits 33:18 of pair k. The carry into bit 18 is formed here,
+        // and edge 6 adds the two halves.
+        logic [2:0][1:0][15:0] pair_high;
+        logic [2:0]            pair_carry;
+        logic                  negative_w0;
+
+        for (genvar k = 0; k < 3; k++) begin : g_pair
+            logic [1:0][15:0] high;
+            logic             carry;
+
+            always_ff @(posedge clk_stage5) begin
+                high <= {pair[k][1][33:18], pair[k][0][33:18]};
+                carry <= 1'((19'(pair[k][0][17:0]) + 19'(pair[k][1][17:0])) >> 18);
+            end
+
+            assign pair_high[k] = high;
+            assign pair_carry[k] = carry;
         end
+
+        always_ff @(posedge clk_stage5) begin
+            negative_w0 <= (&fraction[11:7]) & NEGATIVE_WEIGHT0[fraction[6:0]];
+        end
+
+        // Edge 6: w0 to w3
 
         // N0 falls to -1 or -2 for 54 values of T near 4095, where w0 is
-        // clamped to 0. The product then reads -1, so w3 = ~sum + 1 becomes
-        // ~sum. The clamp is decoded from T in parallel to keep it off the
-        // adders' path.
-        logic negative_w0;
+        // clamped to 0 and the pair of w0 reads -1. Then w3 = -(sum + 1), so
+        // w3 = ~(sum + clamp - 1) covers both cases with one adder. The
+        // clamp is decoded from T to keep it off the adders' path. Carries
+        // enter as the low bit of a widened adder.
+        logic [2:0][15:0]  high_sum;
+        logic [15:0]       w0;
+        logic [15:0]       w3;
+        logic [23:0][35:0] total_rows;
+        logic [1:0][35:0]  total_pair;
 
-        assign negative_w0 = (&fraction[11:7]) & NEGATIVE_WEIGHT0[fraction[6:0]];
+        for (genvar k = 0; k < 3; k++) begin : g_weight
+            assign high_sum[k] = 16'((17'({pair_high[k][0], 1'b1}) + 17'({pair_high[k][1], pair_carry[k]})) >> 1);
+        end
 
         assign w0 = negative_w0 ? 16'd0 : high_sum[0];
-        assign w1 = high_sum[1];
-        assign w2 = high_sum[2];
 
-        assign w3 = ~(pair[0][0][33:18] + pair[0][1][33:18]
-                      + pair[1][0][33:18] + pair[1][1][33:18]
-                      + pair[2][0][33:18] + pair[2][1][33:18]
-                      + 16'(carry[0]) + 16'(carry[1]) + 16'(carry[2]))
-                  + {15'd0, ~negative_w0};
+        always_comb begin
+            total_rows = '0;
+            total_rows[0] = 36'(pair_high[0][0]);
+            total_rows[1] = 36'(pair_high[0][1]);
+            total_rows[2] = 36'(pair_high[1][0]);
+            total_rows[3] = 36'(pair_high[1][1]);
+            total_rows[4] = 36'(pair_high[2][0]);
+            total_rows[5] = 36'(pair_high[2][1]);
+            total_rows[6] = 36'(pair_carry[0]);
+            total_rows[7] = 36'(pair_carry[1]);
+            total_rows[8] = negative_w0 ? '0 : 36'(16'hFFFF);
+            total_pair = reduce_rows(total_rows, 9);
+        end
 
-        assign weight_next[path] = {w3, w2, w1, w0};
+        assign w3 = ~16'((17'({total_pair[0][15:0], 1'b1}) + 17'({total_pair[1][15:0], pair_carry[2]})) >> 1);
+
+        assign weight_next[path] = {w3, high_sum[2], high_sum[1], w0};
     end
 
     // WEIGHT REGISTERS

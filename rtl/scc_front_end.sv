@@ -299,11 +299,22 @@ module scc_front_end #(
 
     // EDGE 3: Z AND GRID COORDINATES
 
+    // Offset and pair meet in one carry-save level, and the carry from the
+    // low bits enters as the low bit of a widened adder.
+    function automatic logic [23:0] add_offset(input logic [23:0] offset, input logic [1:0][23:0] pair,
+                                               input logic carry);
+        logic [23:0] save_sum;
+        logic [23:0] save_carry;
+        save_sum = offset ^ pair[0] ^ pair[1];
+        save_carry = ((offset & pair[0]) | (offset & pair[1]) | (pair[0] & pair[1])) << 1;
+        return 24'((25'({save_sum, 1'b1}) + 25'({save_carry, carry})) >> 1);
+    endfunction
+
     always_ff @(posedge clk_stage3) begin
-        sector_z <= z0 + z_high[0] + z_high[1] + 24'(z_carry);
-        grid_u_x <= 24'(signed'(gx_offset)) + ux_high[0] + ux_high[1] + 24'(ux_carry);
-        grid_u_y <= 24'(signed'(gy_offset)) + uy_high[0] + uy_high[1] + 24'(uy_carry);
-        grid_u_z <= 24'(signed'(gz_offset)) + uz_high[0] + uz_high[1] + 24'(uz_carry);
+        sector_z <= add_offset(z0, z_high, z_carry);
+        grid_u_x <= add_offset(24'(signed'(gx_offset)), ux_high, ux_carry);
+        grid_u_y <= add_offset(24'(signed'(gy_offset)), uy_high, uy_carry);
+        grid_u_z <= add_offset(24'(signed'(gz_offset)), uz_high, uz_carry);
     end
 
 endmodule

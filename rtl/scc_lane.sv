@@ -197,14 +197,12 @@ module scc_lane #(
 
     // EDGES 8+n TO 10+n: ALIGNMENT
 
-    // The node word waits for its weight, which arrives at edge 9+n and is
-    // held one edge more, so the multiply and the accumulate each have a
-    // stage of their own. With four lanes the crossbar word is held two
-    // cycles and the half selects it.
+    // The node word waits three edges for its weight, which arrives at
+    // edge 10+n. With four lanes the crossbar word is held two cycles and
+    // the half selects it.
     logic [31:0] word_align1;
     logic [31:0] word_align2;
     logic [31:0] word_align3;
-    logic [15:0] weight_align3;
 
     always_ff @(posedge clk_align1) begin
         word_align1 <= ((LANES == 4) && tag_x_node[0]) ? word_high : word_low;
@@ -216,7 +214,6 @@ module scc_lane #(
 
     always_ff @(posedge clk_align3) begin
         word_align3 <= word_align2;
-        weight_align3 <= node_weight;
     end
 
     // EDGE 11+n: PRODUCTS IN CARRY-SAVE FORM
@@ -232,9 +229,9 @@ module scc_lane #(
     logic [1:0][27:0] z_pair;
 
     always_comb begin
-        x_rows = booth_rows({1'b0, weight_align3}, 17, word_align3[10:0], 11);
-        y_rows = booth_rows({1'b0, weight_align3}, 17, word_align3[21:11], 11);
-        z_rows = booth_rows({1'b0, weight_align3}, 17, {1'b0, word_align3[31:22]}, 10);
+        x_rows = booth_rows({1'b0, node_weight}, 17, word_align3[10:0], 11);
+        y_rows = booth_rows({1'b0, node_weight}, 17, word_align3[21:11], 11);
+        z_rows = booth_rows({1'b0, node_weight}, 17, {1'b0, word_align3[31:22]}, 10);
         x_pair_next = reduce_rows(x_rows, 8);
         y_pair_next = reduce_rows(y_rows, 8);
         z_pair_next = reduce_rows(z_rows, 7);
@@ -248,18 +245,30 @@ module scc_lane #(
 
     // EDGE 12+n: ACCUMULATE
 
-    logic [27:0] x_base;
-    logic [27:0] y_base;
-    logic [27:0] z_base;
+    // The accumulator joins the product pair through one carry-save level,
+    // so each sum takes a single two-input adder.
+    logic [2:0][1:0][27:0] pairs;
+    logic [2:0][27:0]      sums;
+    logic [2:0][27:0]      next_sums;
 
-    assign x_base = first[4] ? '0 : sum_x;
-    assign y_base = first[4] ? '0 : sum_y;
-    assign z_base = first[4] ? '0 : sum_z;
+    assign pairs = {z_pair, y_pair, x_pair};
+    assign sums = {sum_z, sum_y, sum_x};
+
+    for (genvar k = 0; k < 3; k++) begin : g_accumulate
+        logic [1:0][27:0] pair;
+        logic [27:0]      base;
+        logic [27:0]      save_sum;
+        logic [27:0]      save_carry;
+
+        assign pair = pairs[k];
+        assign base = first[4] ? '0 : sums[k];
+        assign save_sum = base ^ pair[0] ^ pair[1];
+        assign save_carry = ((base & pair[0]) | (base & pair[1]) | (pair[0] & pair[1])) << 1;
+        assign next_sums[k] = save_sum + save_carry;
+    end
 
     always_ff @(posedge clk_accumulate) begin
-        sum_x <= x_base + x_pair[0] + x_pair[1];
-        sum_y <= y_base + y_pair[0] + y_pair[1];
-        sum_z <= z_base + z_pair[0] + z_pair[1];
+        {sum_z, sum_y, sum_x} <= next_sums;
     end
 
 endmodule

@@ -21,6 +21,40 @@ module scc_reduce #(
     output logic                   busy
 );
 
+    // CARRY-SAVE ARITHMETIC
+
+    // Wallace reduction of the first `used` rows to a sum and a carry row.
+    function automatic logic [1:0][27:0] reduce_rows(
+        input logic [7:0][27:0] rows,
+        input int               used
+    );
+        logic [7:0][27:0] level;
+        int count;
+        int next;
+        level = rows;
+        count = used;
+        while (count > 2) begin
+            next = 0;
+            for (int group = 0; group < count / 3; group++) begin
+                logic [27:0] a;
+                logic [27:0] b;
+                logic [27:0] c;
+                a = level[3*group];
+                b = level[3*group+1];
+                c = level[3*group+2];
+                level[next] = a ^ b ^ c;
+                level[next+1] = ((a & b) | (a & c) | (b & c)) << 1;
+                next = next + 2;
+            end
+            for (int row = 3 * (count / 3); row < count; row++) begin
+                level[next] = level[row];
+                next = next + 1;
+            end
+            count = next;
+        end
+        return level[1:0];
+    endfunction
+
     // CLOCK GATES
 
     logic total_valid;
@@ -75,14 +109,24 @@ module scc_reduce #(
     logic signed [15:0] correction_z;
 
     always_comb begin
-        total_x = '0;
-        total_y = '0;
-        total_z = '0;
-        for (int lane = 0; lane < LANES; lane++) begin
-            total_x = total_x + sum_x[lane];
-            total_y = total_y + sum_y[lane];
-            total_z = total_z + sum_z[lane];
-        end
+        logic [7:0][27:0] x_rows;
+        logic [7:0][27:0] y_rows;
+        logic [7:0][27:0] z_rows;
+        logic [1:0][27:0] x_pair;
+        logic [1:0][27:0] y_pair;
+        logic [1:0][27:0] z_pair;
+        x_rows = '0;
+        y_rows = '0;
+        z_rows = '0;
+        x_rows[LANES-1:0] = sum_x;
+        y_rows[LANES-1:0] = sum_y;
+        z_rows[LANES-1:0] = sum_z;
+        x_pair = reduce_rows(x_rows, LANES);
+        y_pair = reduce_rows(y_rows, LANES);
+        z_pair = reduce_rows(z_rows, LANES);
+        total_x = x_pair[0] + x_pair[1];
+        total_y = y_pair[0] + y_pair[1];
+        total_z = z_pair[0] + z_pair[1];
     end
 
     always_ff @(posedge clk_total) begin

@@ -179,12 +179,13 @@ module scc_rotate (
 
     // EDGE 15+N: GLOBAL X AND Y
 
+    // The carry from below bit 16 enters as the low bit of a widened adder.
     logic [23:0] x_global;
     logic [23:0] y_global;
 
     always_ff @(posedge clk_sum) begin
-        x_global <= x_high[0] + x_high[1] + 24'(x_carry);
-        y_global <= y_high[0] + y_high[1] + 24'(y_carry);
+        x_global <= 24'((25'({x_high[0], 1'b1}) + 25'({x_high[1], x_carry})) >> 1);
+        y_global <= 24'((25'({y_high[0], 1'b1}) + 25'({y_high[1], y_carry})) >> 1);
     end
 
     // OUTPUT

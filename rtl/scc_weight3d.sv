@@ -106,10 +106,12 @@ module scc_weight3d #(
 
     // CLOCK GATES
 
+    logic valid_tag;
     logic valid_a;
     logic valid_b;
     logic valid_c;
     logic clk_valid;
+    logic clk_tag;
     logic clk_a;
     logic clk_b;
     logic clk_c;
@@ -122,9 +124,16 @@ module scc_weight3d #(
         .gated_clk(clk_valid)
     );
 
-    scc_clock_gate u_cg_a (
+    scc_clock_gate u_cg_tag (
         .clk      (clk),
         .enable   (tag_m_valid & ~stall),
+        .scan_en  (scan_en),
+        .gated_clk(clk_tag)
+    );
+
+    scc_clock_gate u_cg_a (
+        .clk      (clk),
+        .enable   (valid_tag & ~stall),
         .scan_en  (scan_en),
         .gated_clk(clk_a)
     );
@@ -154,27 +163,36 @@ module scc_weight3d #(
 
     always_ff @(posedge clk_valid) begin
         if (!rst_n) begin
+            valid_tag <= 1'b0;
             valid_a <= 1'b0;
             valid_b <= 1'b0;
             valid_c <= 1'b0;
             weight_valid <= 1'b0;
         end else begin
-            valid_a <= tag_m_valid;
+            valid_tag <= tag_m_valid;
+            valid_a <= valid_tag;
             valid_b <= valid_a;
             valid_c <= valid_b;
             weight_valid <= valid_c;
         end
     end
 
-    // READ CYCLE
+    // EDGE 6+n: NODE TAG
 
+    // The per-axis weights are complete only at edge 6 (x, y) and 7 (z), so
+    // the node tag waits one edge here and the weights are read from 7+n on.
+    logic [3:0] node;
     logic [2:0] cycle;
     logic       half;
 
-    assign cycle = (LANES == 8) ? tag_m_node[2:0] : tag_m_node[3:1];
-    assign half = (LANES == 4) & tag_m_node[0];
+    always_ff @(posedge clk_tag) begin
+        node <= tag_m_node;
+    end
 
-    // EDGES 6+n, 7+n: XY PRODUCTS
+    assign cycle = (LANES == 8) ? node[2:0] : node[3:1];
+    assign half = (LANES == 4) & node[0];
+
+    // EDGES 7+n, 8+n: XY PRODUCTS
 
     logic [1:0][15:0] x_select;
     logic [1:0][15:0] y_select;
@@ -190,7 +208,7 @@ module scc_weight3d #(
         z_cycle_half <= {cycle[2], half};
     end
 
-    // Product k pairs x weight k % 2 with y weight k / 2. Edge 6+n keeps
+    // Product k pairs x weight k % 2 with y weight k / 2. Edge 7+n keeps
     // the carry-save pair above bit 16 and the carry out of the bits below.
     for (genvar k = 0; k < 4; k++) begin : g_xy
         logic [10:0][31:0] rows;
@@ -213,16 +231,16 @@ module scc_weight3d #(
         end
 
         always_ff @(posedge clk_b) begin
-            product <= high[0] + high[1] + 16'(carry);
+            product <= 16'((17'({high[0], 1'b1}) + 17'({high[1], carry})) >> 1);
         end
 
         assign xy_weight[k] = product;
     end
 
-    // EDGE 7+n: Z SELECT
+    // EDGE 8+n: Z SELECT
 
     // The z weights are loaded one edge after x and y and held one edge
-    // longer, so they are selected here and not at edge 6+n.
+    // longer, so they are selected here and not at edge 7+n.
     logic [Z_CHOICES-1:0][15:0] z_select;
 
     for (genvar lz = 0; lz < Z_CHOICES; lz++) begin : g_z
@@ -238,7 +256,7 @@ module scc_weight3d #(
         assign z_select[lz] = value;
     end
 
-    // EDGES 8+n, 9+n: NODE WEIGHTS
+    // EDGES 9+n, 10+n: NODE WEIGHTS
 
     for (genvar j = 0; j < LANES; j++) begin : g_node
         logic [10:0][31:0] rows;
@@ -261,7 +279,7 @@ module scc_weight3d #(
         end
 
         always_ff @(posedge clk_d) begin
-            product <= high[0] + high[1] + 16'(carry);
+            product <= 16'((17'({high[0], 1'b1}) + 17'({high[1], carry})) >> 1);
         end
 
         assign node_weight[j] = product;
