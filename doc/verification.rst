@@ -1,0 +1,90 @@
+Verification
+============
+
+The testbench ``scc_tb`` checks the RTL of ``scc`` against a bit-exact
+reference model (``tb/scc_model_pkg.sv``), both written from the interface
+note. Every point that leaves the block is compared with the model's point of
+the same cluster, in order. The model holds its own image of the grid and of
+the constants, updated by the AXI writes that the bench makes.
+
+These checks run in every cycle of every run:
+
+- ``mon_out`` equals ``mon_in`` of two ``clk`` edges earlier, from the third
+  edge after power-up, in both resets, stalls and full backpressure.
+- ``pt_valid`` and ``pt_data`` hold until the transfer, and no output moves
+  between rising edges.
+- Transfers are counted at the ports by the valid/ready rule, so a cluster
+  lost or a point repeated at a stall is seen.
+- ``clu_ready`` is low while ``rst_n`` is low, and no AXI ready or valid is
+  high while ``s_axi_aresetn`` is low.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Contents
+   * - ``workload``
+     - Full grid load, then 3,000 points with no backpressure and
+       ``clu_valid`` always high. Prints ``FIGURE cycles_per_point`` and
+       ``FIGURE latency_cycles``, measured at the ports, and the window of the
+       traffic for the power analysis.
+   * - ``backpressure``
+     - Random ``pt_ready`` and gaps on ``clu_valid``. A backpressure stall
+       placed at every read cycle of a point in turn. ``STATUS.BUSY`` with one
+       point held at each stage.
+   * - ``gridwrite``
+     - Single grid writes in traffic (to nodes that no point in flight uses,
+       or the same value), with byte strobes. A write stall placed at every
+       read cycle of a point in turn. ``CTRL.LOAD`` in traffic.
+   * - ``edges``
+     - Exact clamp values on every axis, rows above 151, pad and time limits,
+       time before ``T0``, extreme constants, and 24 random constant sets with
+       clusters aimed at the carries of the coordinate products.
+   * - ``core_reset``
+     - ``rst_n`` alone in traffic, in full backpressure, in a grid load, and
+       before, during and after a grid write. A one-cycle pulse between two
+       ``s_axi_aclk`` edges during a grid write. The first cluster and the
+       first grid write after the reset.
+   * - ``axi_reset``
+     - ``s_axi_aresetn`` alone in traffic (the points in flight complete with
+       their constants), with B and R waiting, and around grid writes. The
+       first AXI access at the first allowed edge.
+   * - ``axi``
+     - AW and W in both orders, held B and R, DECERR, SLVERR on a grid read,
+       ``ID``, byte strobes, a read and a write of one register in one cycle.
+   * - ``random`` (seeds 1 and 2)
+     - Mixed traffic, grid writes and both resets.
+
+Results
+-------
+
+On commit e524381, ``signoff run signoff/scc.toml --only
+lock,design,bench,mutants`` passes every run: 8 cycles per point and a
+latency of 24 cycles. The default draw of mutants is 30 of 30 over all
+modules and 19 of 20 in control logic with one more proved equivalent. The
+draw of ``--seed 2`` is 29 of 30 with one proved equivalent and 20 of 20 with
+one set aside.
+
+Two survivors cannot be reached by any input:
+
+- The stall term in the enable of the front end's stage-3 clock gate (stuck
+  at 0). While stage 2 is held by a stall, stage 3 is reloaded with the same
+  held data at every stalled edge, and it still loads at the first free edge.
+  Nothing reads stage 3 in between, because the stages after it are stalled
+  too, and the previous point finished with it at least six edges earlier.
+- A constant bit of a row of the ``T*T`` product of axis y (seed 2). It adds
+  1 to ``T*T``, and ``P2`` keeps only bits 8 and up, which would change only
+  if ``T*T`` ended in 255 modulo 256. No square does, since every square is 0
+  or 1 modulo 4. The proof in the mutant check ran out of time.
+
+Coverage is not in CI yet. In Verilator's line-coverage build every run
+mismatches from its first point, and the mismatch goes away when the constant
+functions of ``scc_addr_weight`` (the carry-save base constants and the
+``w0`` clamp table) are left out of the coverage build. The coverage build
+evaluates those constants differently from the normal build. The figures
+counted by Verilator in that scratch build (99.2% of lines, 1139 of 1151
+branches) are not a result of the coverage check and are not claimed.
