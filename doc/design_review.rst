@@ -70,25 +70,26 @@ before the RTL was written. The last column names the testbench run
      - minor
      - The compare of the pending write with the pin address feeds the D
        input of the existing stall register, so the ECO adds logic only.
-     - ECO revision's testbench
+     - ECO revision's testbench (not written yet)
    * - R8
      - ``addr1[8:7]`` sit on the macro's bottom edge, in the write channel.
      - minor
      - The floorplan keeps the corner of each write channel for their
        drivers and counts them in the channel's tracks.
-     - global route congestion, floorplan check in CI
+     - floorplan check in CI (pin sides); global route congestion not run yet
    * - R9
      - No register drives an SRAM address pin within the macro's 0.04 ns
        transition limit at ss.
      - minor
      - Each ``addr0``, ``addr1`` and ``wmask0`` net ends in an inv_16 at the
        pin. Pins that still miss are listed with their measured slew.
-     - sign-off electrical check at ss
+     - SRAM pin slews at placement (``place-1``); sign-off electrical check
+       not run yet
    * - R10
      - A scan shift writes random words into the grid.
      - minor
      - The wrapper holds ``csb0`` and ``csb1`` high while ``scan_en`` is high.
-     - scan shift simulation
+     - scan shift simulation (not written yet)
    * - R11
      - The cell table did not add up and had no coordinate delay line.
      - minor

@@ -88,3 +88,15 @@ functions of ``scc_addr_weight`` (the carry-save base constants and the
 evaluates those constants differently from the normal build. The figures
 counted by Verilator in that scratch build (99.2% of lines, 1139 of 1151
 branches) are not a result of the coverage check and are not claimed.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.tcl`` holds the placed database of the CI flow and
+the flow's settings to the floorplan and scan targets: utilization at the
+floorplan stage, aspect ratio, macro columns and orientations, keep-outs
+beside the macros, pin edges by interface, routing and supply layers, scan
+flops and the clock of each chain. It was seen to fail once on a bad input:
+with a copy of the settings that sets ``CORE_UTILIZATION = 50``, on the
+database of run ``place-1``, it prints ``FAIL  flow sets utilization 50 %,
+target 46.0 %`` and exits with 1.
