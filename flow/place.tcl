@@ -63,9 +63,9 @@ foreach pin [get_pins {*/addr0[*] */addr1[*] */wmask0[*]}] {
     set slew [get_property $pin slew_max]
     set worst [expr {max($worst, $slew)}]
     if {$slew > 0.04} { incr over }
-    puts $report [format "%-45s %.3f ns" [get_full_name $pin] $slew]
+    puts $report [format "%-45s %.4f ns" [get_full_name $pin] $slew]
 }
-puts $report [format "worst %.3f ns, %d pins over 0.04 ns" $worst $over]
+puts $report [format "worst %.4f ns, %d pins over 0.04 ns" $worst $over]
 close $report
 
 write_db $::env(OUT_DB)

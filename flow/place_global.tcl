@@ -140,13 +140,96 @@ foreach sram [$block getInsts] {
 close $report
 puts "placed $drivers SRAM pin drivers and $registers read data registers"
 
+# CHANNEL MOUTHS
+# The read, write and north channels lie between SRAMs of one column, and no
+# routing layer below met5 crosses an SRAM. A net from the logic band to a
+# pin deep in such a channel has a Steiner tree straight across the SRAMs,
+# which the global router can only mend by long detours. So every net that
+# joins the fixed cells and SRAM pins inside a channel to the rest of the
+# block is cut by a buffer fixed at the channel's mouth on the central
+# channel. Clock nets are left to the clock tree.
+set core [$block getCoreArea]
+set channels {}
+foreach column {west east} {
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set west [expr {[$box xMax] < ([$core xMin] + [$core xMax]) / 2}]
+        if {$west == ($column eq "west")} { lappend boxes $box }
+    }
+    set boxes [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $boxes]
+    set inner [expr {$column eq "west" ? [[lindex $boxes 0] xMax] : [[lindex $boxes 0] xMin]}]
+    set x0 [expr {$column eq "west" ? [$core xMin] : $inner}]
+    set x1 [expr {$column eq "west" ? $inner : [$core xMax]}]
+    set mouth [expr {$column eq "west" ? $inner + 8 * $dbu : $inner - 8 * $dbu}]
+    for {set i 0} {$i < [llength $boxes]} {incr i} {
+        set y0 [[lindex $boxes $i] yMax]
+        set y1 [expr {$i + 1 < [llength $boxes] ? [[lindex $boxes [expr {$i + 1}]] yMin] : [$core yMax]}]
+        lappend channels [list $x0 [expr {$y0 - $dbu}] $x1 [expr {$y1 + $dbu}] $mouth [expr {($y0 + $y1) / 2}]]
+    }
+}
+
+proc channel_of {x y} {
+    foreach channel $::channels {
+        lassign $channel x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { return $channel }
+    }
+    return ""
+}
+
+# The channel of a terminal that cannot move: an SRAM pin or a fixed cell.
+proc terminal_channel {iterm} {
+    set inst [$iterm getInst]
+    if {[$inst getPlacementStatus] ni {FIRM FIXED LOCKED}} { return "" }
+    if {[[$inst getMaster] isBlock]} {
+        return [channel_of {*}[centre $iterm]]
+    }
+    set box [$inst getBBox]
+    return [channel_of [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set mouths 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+    set inside {}
+    set clock 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] in {CLK GCLK clk0 clk1}} { set clock 1 }
+        set channel [terminal_channel $iterm]
+        if {$channel ne ""} { dict lappend inside $channel $iterm }
+    }
+    if {$clock || ![dict size $inside]} continue
+    dict for {channel terms} $inside {
+        if {[llength $terms] == [llength [$net getITerms]] && ![llength [$net getBTerms]]} continue
+        set loads {}
+        set driven_inside 0
+        foreach iterm $terms {
+            if {[$iterm getIoType] eq "OUTPUT"} { set driven_inside 1 }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} continue
+            if {($iterm in $terms) != $driven_inside} {
+                lappend loads $iterm
+            }
+        }
+        if {![llength $loads]} continue
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -buffer_name mouth_$mouths -net_name mouth_$mouths \
+            -load_pins [lmap iterm $loads {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+        place_near [driver_of [[lindex $loads 0] getNet]] {*}[lrange $channel 4 5]
+        incr mouths
+    }
+}
+puts "buffered $mouths nets at channel mouths"
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 global_connect
 
-# The read data registers may move again in detailed placement and repair.
+# The read data registers and the mouth buffers may move again in detailed
+# placement and repair.
 foreach inst $fixed {
-    if {[[$inst getMaster] isSequential]} {
+    if {[[$inst getMaster] isSequential] || [string match mouth_* [$inst getName]]} {
         $inst setPlacementStatus PLACED
     }
 }

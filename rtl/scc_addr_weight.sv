@@ -1,28 +1,28 @@
 // Grid cell, window start and cubic B-spline weights of the three axes.
 module scc_addr_weight (
-    input  logic              clk,
-    input  logic              rst_n,
-    input  logic              scan_en,
-    input  logic              stall,
-    input  logic              in_valid,
-    input  logic [23:0]       grid_u_x,
-    input  logic [23:0]       grid_u_y,
-    input  logic [23:0]       grid_u_z,
-    output logic [3:0]        start_x,
-    output logic [3:0]        start_y,
-    output logic [3:0]        start_z,
-    output logic [3:0]        window_x,
-    output logic [3:0]        window_y,
-    output logic [3:0]        window_z,
-    output logic [2:0]        clamp_flags,
-    output logic              out_valid4,
-    output logic [3:0][15:0]  weight_x,
-    output logic [3:0][15:0]  weight_y,
-    output logic [3:0][15:0]  weight_z,
-    output logic              busy
+    input  logic             clk,
+    input  logic             rst_n,
+    input  logic             scan_en,
+    input  logic             stall,
+    input  logic             in_valid,
+    input  logic [23:0]      grid_u_x,
+    input  logic [23:0]      grid_u_y,
+    input  logic [23:0]      grid_u_z,
+    output logic [3:0]       start_x,
+    output logic [3:0]       start_y,
+    output logic [3:0]       start_z,
+    output logic [3:0]       window_x,
+    output logic [3:0]       window_y,
+    output logic [3:0]       window_z,
+    output logic [2:0]       clamp_flags,
+    output logic             out_valid4,
+    output logic [3:0][15:0] weight_x,
+    output logic [3:0][15:0] weight_y,
+    output logic [3:0][15:0] weight_z,
+    output logic             busy
 );
 
-    // CARRY-SAVE REDUCTION
+    // CARRY-SAVE ARITHMETIC
 
     // Wallace reduction of the first `used` rows to a sum and a carry row.
     function automatic logic [1:0][35:0] reduce_rows(
@@ -284,54 +284,54 @@ module scc_addr_weight (
         assign digit_low = operand[path][5:0];
 
         always_comb begin
+            // Terms that share no bit position share a row.
             cube_rows = '0;
-            cube_rows[0] = 36'(cube_of(digit_high)) << 18;
-            cube_rows[1] = 36'(cube_of(digit_low));
+            cube_rows[0] = (36'(cube_of(digit_high)) << 18) | 36'(cube_of(digit_low));
             for (int j = 0; j < 6; j++) begin
-                cube_rows[2+j] = digit_low[j] ? 36'(triple_square_of(digit_high)) << (12 + j) : '0;
-                cube_rows[8+j] = digit_high[j] ? 36'(triple_square_of(digit_low)) << (6 + j) : '0;
+                cube_rows[1+j] = digit_low[j] ? 36'(triple_square_of(digit_high)) << (12 + j) : '0;
+                cube_rows[7+j] = digit_high[j] ? 36'(triple_square_of(digit_low)) << (6 + j) : '0;
             end
-            cube_pair = reduce_rows(cube_rows, 14);
+            cube_pair = reduce_rows(cube_rows, 13);
 
             square_rows = '0;
-            square_rows[0] = 36'(square_of(digit_high)) << 12;
-            square_rows[1] = 36'(square_of(digit_low));
+            square_rows[0] = (36'(square_of(digit_high)) << 12) | 36'(square_of(digit_low));
             for (int j = 0; j < 6; j++) begin
-                square_rows[2+j] = digit_low[j] ? 36'(digit_high) << (7 + j) : '0;
+                square_rows[1+j] = digit_low[j] ? 36'(digit_high) << (7 + j) : '0;
             end
-            square_pair = reduce_rows(square_rows, 8);
+            square_pair = reduce_rows(square_rows, 7);
         end
 
-        assign cube_carry = 1'((21'(cube_pair[0][19:0]) + 21'(cube_pair[1][19:0])) >> 20);
+        assign cube_carry = 1'((13'(cube_pair[0][11:0]) + 13'(cube_pair[1][11:0])) >> 12);
         assign square = 24'(square_pair[0] + square_pair[1]);
 
-        // P3 = cube_sum + cube_spill + cube_low, bits 35:20 of the cube. The
-        // clamp selects the values of T = 0 and T = 4095 after the products.
+        // The cube pair is kept from bit 12 up with the carry into bit 12.
+        // The clamp selects the values of T = 0 and T = 4095 after the
+        // products.
         logic [11:0] fraction;
         logic [15:0] p2;
-        logic [15:0] cube_sum;
-        logic [15:0] cube_spill;
-        logic        cube_low;
+        logic [23:0] cube_sum;
+        logic [23:0] cube_spill;
+        logic        cube_carry_12;
 
         always_ff @(posedge clk_stage4) begin
             if (operand_below[path]) begin
                 fraction <= 12'd0;
                 p2 <= 16'd0;
-                cube_sum <= 16'd0;
-                cube_spill <= 16'd0;
-                cube_low <= 1'b0;
+                cube_sum <= 24'd0;
+                cube_spill <= 24'd0;
+                cube_carry_12 <= 1'b0;
             end else if (operand_above[path]) begin
                 fraction <= 12'd4095;
                 p2 <= 16'd65504;
-                cube_sum <= 16'd65488;
-                cube_spill <= 16'd0;
-                cube_low <= 1'b0;
+                cube_sum <= {16'd65488, 8'd0};
+                cube_spill <= 24'd0;
+                cube_carry_12 <= 1'b0;
             end else begin
                 fraction <= operand[path];
                 p2 <= 16'(square >> 8);
-                cube_sum <= cube_pair[0][35:20];
-                cube_spill <= cube_pair[1][35:20];
-                cube_low <= cube_carry;
+                cube_sum <= cube_pair[0][35:12];
+                cube_spill <= cube_pair[1][35:12];
+                cube_carry_12 <= cube_carry;
             end
         end
 
@@ -351,53 +351,54 @@ module scc_addr_weight (
         logic [23:0][35:0] rows2;
         logic [2:0][1:0][35:0] pair;
 
+        // P3 = p3_sum + p3_spill + cube_low, with cube_low the carry into bit
+        // 20. Its short chain runs beside the first levels of the trees.
+        logic [15:0] p3_sum;
+        logic [15:0] p3_spill;
+        logic        cube_low;
+
+        assign p3_sum = cube_sum[23:8];
+        assign p3_spill = cube_spill[23:8];
+        assign cube_low = 1'((10'({cube_sum[7:0], 1'b1}) + 10'({cube_spill[7:0], cube_carry_12})) >> 9);
+
         assign p1 = {fraction, 4'b0000};
         assign p1_inverted = ~p1;
         assign p2_inverted = ~p2;
-        assign sum_inverted = ~cube_sum;
-        assign spill_inverted = ~cube_spill;
+        assign sum_inverted = ~p3_sum;
+        assign spill_inverted = ~p3_spill;
         assign low_inverted = ~cube_low;
 
         always_comb begin
             // 43690 * N0 = 43690 * 2**16 + (2**17 - 2) * (P2 - P1) - 43690 * P3
             rows0 = '0;
             rows0[0] = WEIGHT0_BASE;
-            rows0[1] = 36'(p2) << 17;
-            rows0[2] = 36'(p1_inverted) << 17;
-            rows0[3] = 36'(p2_inverted) << 1;
-            rows0[4] = 36'(p1) << 1;
+            rows0[1] = (36'(p2) << 17) | (36'(p2_inverted) << 1);
+            rows0[2] = (36'(p1_inverted) << 17) | (36'(p1) << 1);
             for (int k = 0; k < 8; k++) begin
-                rows0[5+k] = 36'(sum_inverted) << (2 * k + 1);
-                rows0[13+k] = 36'(spill_inverted) << (2 * k + 1);
+                rows0[3+k] = 36'(sum_inverted) << (2 * k + 1);
+                rows0[11+k] = 36'(spill_inverted) << (2 * k + 1);
             end
-            rows0[21] = cube_low ? '0 : 36'(16'hAAAA);
-            pair[0] = reduce_rows(rows0, 22);
+            rows0[19] = cube_low ? '0 : 36'(16'hAAAA);
+            pair[0] = reduce_rows(rows0, 20);
 
             // 43690 * N1 = 43690 * 2**18 - (2**18 - 4) * P2 + (2**17 - 2) * P3
             rows1 = '0;
             rows1[0] = WEIGHT1_BASE;
-            rows1[1] = 36'(p2_inverted) << 18;
-            rows1[2] = 36'(p2) << 2;
-            rows1[3] = 36'(cube_sum) << 17;
-            rows1[4] = 36'(cube_spill) << 17;
-            rows1[5] = 36'(sum_inverted) << 1;
-            rows1[6] = 36'(spill_inverted) << 1;
-            rows1[7] = (36'(cube_low) << 17) | (36'(low_inverted) << 1);
-            pair[1] = reduce_rows(rows1, 8);
+            rows1[1] = (36'(p2_inverted) << 18) | (36'(p2) << 2);
+            rows1[2] = (36'(p3_sum) << 17) | (36'(sum_inverted) << 1);
+            rows1[3] = (36'(p3_spill) << 17) | (36'(spill_inverted) << 1);
+            rows1[4] = (36'(cube_low) << 17) | (36'(low_inverted) << 1);
+            pair[1] = reduce_rows(rows1, 5);
 
             // 43690 * N2 = 43690 * 2**16 + (2**17 - 2) * (P1 + P2 - P3)
             rows2 = '0;
             rows2[0] = WEIGHT2_BASE;
-            rows2[1] = 36'(p1) << 17;
-            rows2[2] = 36'(p2) << 17;
-            rows2[3] = 36'(sum_inverted) << 17;
-            rows2[4] = 36'(spill_inverted) << 17;
-            rows2[5] = 36'(p1_inverted) << 1;
-            rows2[6] = 36'(p2_inverted) << 1;
-            rows2[7] = 36'(cube_sum) << 1;
-            rows2[8] = 36'(cube_spill) << 1;
-            rows2[9] = (36'(low_inverted) << 17) | (36'(cube_low) << 1);
-            pair[2] = reduce_rows(rows2, 10);
+            rows2[1] = (36'(p1) << 17) | (36'(p1_inverted) << 1);
+            rows2[2] = (36'(p2) << 17) | (36'(p2_inverted) << 1);
+            rows2[3] = (36'(sum_inverted) << 17) | (36'(p3_sum) << 1);
+            rows2[4] = (36'(spill_inverted) << 17) | (36'(p3_spill) << 1);
+            rows2[5] = (36'(low_inverted) << 17) | (36'(cube_low) << 1);
+            pair[2] = reduce_rows(rows2, 6);
         end
 
         // wk is bits 33:18 of pair k. The carry into bit 18 is formed here,

@@ -3,19 +3,19 @@ module scc_lane #(
     parameter int LANES = 8,
     parameter int LANE  = 0
 ) (
-    input  logic             clk,
-    input  logic             rst_n,
-    input  logic             scan_en,
-    input  logic             stall,
-    input  logic [31:0]      word_low,
-    input  logic [31:0]      word_high,
-    input  logic             tag_x_valid,
-    input  logic [3:0]       tag_x_node,
-    input  logic [15:0]      node_weight,
-    output logic [27:0]      sum_x,
-    output logic [27:0]      sum_y,
-    output logic [27:0]      sum_z,
-    output logic             sum_valid
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        scan_en,
+    input  logic        stall,
+    input  logic [31:0] word_low,
+    input  logic [31:0] word_high,
+    input  logic        tag_x_valid,
+    input  logic [3:0]  tag_x_node,
+    input  logic [15:0] node_weight,
+    output logic [27:0] sum_x,
+    output logic [27:0] sum_y,
+    output logic [27:0] sum_z,
+    output logic        sum_valid
 );
 
     localparam int N = 64 / LANES;

@@ -1,20 +1,20 @@
 // Rotation of the corrected point by the sector angle.
 module scc_rotate (
-    input  logic              clk,
-    input  logic              rst_n,
-    input  logic              scan_en,
-    input  logic              stall,
-    input  logic              in_valid,
-    input  logic [23:0]       corrected_x,
-    input  logic [23:0]       corrected_y,
-    input  logic [23:0]       corrected_z,
-    input  logic [19:0]       tag,
-    input  logic [3:0]        flags,
-    input  logic [17:0]       cosine,
-    input  logic [17:0]       sine,
-    output logic              point_valid,
-    output logic [95:0]       point_data,
-    output logic              busy
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        scan_en,
+    input  logic        stall,
+    input  logic        in_valid,
+    input  logic [23:0] corrected_x,
+    input  logic [23:0] corrected_y,
+    input  logic [23:0] corrected_z,
+    input  logic [19:0] tag,
+    input  logic [3:0]  flags,
+    input  logic [17:0] cosine,
+    input  logic [17:0] sine,
+    output logic        point_valid,
+    output logic [95:0] point_data,
+    output logic        busy
 );
 
     // CARRY-SAVE ARITHMETIC
