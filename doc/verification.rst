@@ -67,7 +67,10 @@ lock,design,bench,mutants`` passes every run: 8 cycles per point and a
 latency of 24 cycles. The default draw of mutants is 30 of 30 over all
 modules and 19 of 20 in control logic with one more proved equivalent. The
 draw of ``--seed 2`` is 29 of 30 with one proved equivalent and 20 of 20 with
-one set aside.
+one set aside. On commit 2e22f99, ``--only
+bench,mutants`` again passes every run, and the default draw is again 30 of
+30 and 19 of 20 with one proved equivalent. Its survivor is the first one
+below.
 
 Two survivors cannot be reached by any input:
 
@@ -81,13 +84,103 @@ Two survivors cannot be reached by any input:
   if ``T*T`` ended in 255 modulo 256. No square does, since every square is 0
   or 1 modulo 4. The proof in the mutant check ran out of time.
 
-Coverage is not in CI yet. In Verilator's line-coverage build every run
-mismatches from its first point, and the mismatch goes away when the constant
-functions of ``scc_addr_weight`` (the carry-save base constants and the
-``w0`` clamp table) are left out of the coverage build. The coverage build
-evaluates those constants differently from the normal build. The figures
-counted by Verilator in that scratch build (99.2% of lines, 1139 of 1151
-branches) are not a result of the coverage check and are not claimed.
+Coverage
+--------
+
+The coverage check of ``signoff run signoff/scc.toml --only coverage`` builds
+the testbench with Verilator's line coverage and runs the nine runs of the
+table above in that build. On commit 2e22f99 every run
+passed there, and together they reached the figures below. The check is part
+of the function step of CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Measure
+     - Covered
+     - Required
+     - Points
+   * - Lines
+     - 100%
+     - 90%
+     - 804 of 804
+   * - Branches
+     - 100%
+     - 90%
+     - 145 of 145
+
+The 17 points in the constant functions of ``scc_addr_weight`` are evaluated
+at elaboration and are not counted by the check. No point was left out, so
+the sign-off configuration has no ``[[coverage.exclude]]`` entry.
+
+An earlier coverage run failed at the first point of every run, and we then
+put it down to the constant functions of ``scc_addr_weight`` being evaluated
+differently in the coverage build. That was wrong. The generated code of the
+failing coverage build, of a normal bench build and of a passing coverage
+build holds the same constants, and they match a separate calculation:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Constant
+     - Value in every build
+   * - ``WEIGHT0_BASE``
+     - ``36'hD_5556_AAAC``
+   * - ``WEIGHT1_BASE``
+     - ``36'hE_AAA8_0002``
+   * - ``WEIGHT2_BASE``
+     - ``36'hC_AAA8_0004``
+   * - ``NEGATIVE_WEIGHT0``
+     - ``128'h007E3CE6_66DADEAA_AAB4B6C8_88408000`` (54 fractions)
+
+The failing run was made while the datapath timing change was half done.
+``scc_addr_weight`` already had its new stages, but ``scc_front_end``,
+``scc_lane``, ``scc_reduce``, ``scc_weight3d`` and ``scc_rotate`` were still
+the older versions. We rebuilt that set of files, with the
+``scc_addr_weight`` of commit 36b35ab, in both builds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Sources
+     - Normal bench
+     - Coverage build
+   * - Half-done timing change
+     - 0 of 9 runs pass
+     - 0 of 9 runs pass
+   * - Commit 36b35ab
+     - 9 of 9
+     - 9 of 9
+   * - Commit 2e22f99
+     - 9 of 9
+     - 9 of 9
+
+Both builds of the mixed set fail ``workload`` at the same first point with
+the same wrong value (``expected 2bd175de633c001273fbf287 seen
+2bd175de6381000f91fbedff``, cluster ``bd175a09569d2b82``), which is the value
+of the original failure. The fault was in the mixed sources and not in the
+coverage build or in ``scc_addr_weight``, and no RTL was changed for it. The
+scratch figures of the earlier note (99.2% of lines, 1139 of 1151 branches)
+are withdrawn.
+
+Weaknesses of the figures:
+
+- Line and branch coverage do not show which values the arithmetic saw.
+  The datapath is judged by the comparison with the model, and no toggle or
+  expression coverage is collected.
+- The testbench draws ``$urandom`` from several processes, and their order
+  within a time step depends on the build. With the same seed the coverage
+  build and the normal build run different random traffic (``backpressure``
+  sends 1008 clusters in one and 993 in the other), so the figures hold for
+  the coverage build's sequences.
+- A few points are reached by one kind of run only. The DECERR answer to a
+  write of an unmapped register and the SLVERR answer to a grid read come
+  from ``axi`` alone. The collision assertion of ``scc_stall`` is reached
+  only by the two ``random`` runs (6 times), and the SLVERR of a grid write
+  that meets ``rst_n`` only by ``core_reset`` and ``random``.
 
 Floorplan check
 ---------------

@@ -22,7 +22,7 @@ step() {
 
 # FUNCTION AND FLOW
 # The function checks and the flow share no files, so they run side by side.
-signoff run signoff/scc.toml --only lock,design,bench,mutants -j 4 \
+signoff run signoff/scc.toml --only lock,design,bench,coverage,mutants -j 4 \
     --out build/signoff/ci_function > build/ci/function.log 2>&1 &
 function_job=$!
 step flow make check_place THREADS="$threads"
