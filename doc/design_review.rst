@@ -34,7 +34,8 @@ before the RTL was written. The last column names the testbench run
      - serious
      - Grid coordinates are computed beside the sector coordinates from
        software-loaded scales, ``t^2`` and ``t^3`` are formed together and the
-       weight reaches the lanes at edge 9.
+       weight reaches the lanes at edge 10 + n, with the node word of the
+       same node cycle.
      - ``workload`` (FIGURE latency_cycles), placed timing at ss
    * - R3
      - A reset of one domain alone created a grid write (AXI reset returns the
@@ -93,8 +94,9 @@ before the RTL was written. The last column names the testbench run
    * - R11
      - The cell table did not add up and had no coordinate delay line.
      - minor
-     - A four-entry coordinate queue was added and the total corrected to
-       about 40,700.
+     - A coordinate queue was added and the total corrected to about
+       40,700. Two entries suffice, since a pop and the third push share an
+       edge.
      - trial synthesis count by unit
    * - S1
      - A core reset at a ``clk`` edge between two ``s_axi_aclk`` edges

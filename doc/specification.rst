@@ -39,7 +39,7 @@ Units
    * - ``scc_lane`` (x ``LANES``)
      - Multiplies dx, dy and dz by the node weight and accumulates
    * - ``scc_coord_queue``
-     - Four-entry queue of sector coordinates, tag and flags
+     - Two-entry queue of sector coordinates, tag and flags
    * - ``scc_reduce``
      - Sums the lanes and adds the correction to the coordinates
    * - ``scc_rotate``
@@ -89,27 +89,36 @@ to ``N - 1``. With eight lanes the read cycle ``c`` equals ``n``.
      -
    * - 4
      - Clamp, window start, address of node cycle 0
-     - ``T``, ``P1``, ``P2``, ``P3`` (clamp folded in)
+     - ``T``, ``P2`` and ``T*T*T`` of x and y (clamp folded in)
    * - 4 + n
      - Address register of node cycle ``n``
      -
    * - 5
      - Coordinate queue write
-     - ``w0`` to ``w3`` of each axis
+     - ``43690 * Nk`` of x and y, ``T``, ``P2`` and ``T*T*T`` of z
    * - 5 + n
      - Macro latches the address
      -
+   * - 6
+     -
+     - ``w0`` to ``w3`` of x and y, ``43690 * Nk`` of z
    * - 6 + n
      - Read data register
-     - ``wx * wy``, stage 1
+     - Node cycle register
+   * - 7
+     -
+     - ``w0`` to ``w3`` of z
    * - 7 + n
      - Crossbar register
-     - ``wx * wy``, stage 2
-   * - 8 + n, 9 + n
-     - Two alignment registers
+     - ``wx * wy``, stage 1
+   * - 8 + n
+     - First alignment register
+     - ``wx * wy``, stage 2, ``wz`` selected
+   * - 9 + n, 10 + n
+     - Second and third alignment registers
      - times ``wz``, two stages
-   * - 10 + n, 11 + n
-     - Lane multiply, two stages
+   * - 11 + n
+     - Lane multiply in carry-save form
      -
    * - 12 + n
      - Accumulate
@@ -128,19 +137,30 @@ to ``N - 1``. With eight lanes the read cycle ``c`` equals ``n``.
      -
 
 This gives ``16 + N`` edges, which is 24 with eight lanes and 32 with four,
-with no spare cycle. The weight path reaches the lanes at edge 9 + n, together
-with the node word of the same node cycle. The window start and the per-axis
-weights are loaded once a point and read during ``N`` cycles. The next point
-loads them at edge 4 + N and 5 + N, and the last reads of the previous point
-take place at that same edge, so they see the old values. The bank parity
-``p`` and the node cycle travel with the node pipeline, because the crossbar
-and the lanes need them after the next point has loaded its window.
+with no spare cycle. The weight path reaches the lanes at edge 10 + n,
+together with the node word of the same node cycle.
+
+The per-axis weights take three stages. Axis x has a datapath of its own, and
+y and z share a second one in which z follows y one edge later. This costs no
+latency, because the z weights are first read at edge 8, one edge after those
+of x and y.
+
+The window start and the per-axis weights are loaded once a point and read
+during ``N`` cycles. The next point loads the window at edge 4 + N, the weights
+of x and y at edge 6 + N and those of z at edge 7 + N. In each case the last
+read of the previous point takes place at that same edge, so it sees the old
+value. The bank parity ``p`` and the node cycle travel with the node pipeline,
+because the crossbar and the lanes need them after the next point has loaded
+its window.
 
 Each constant is read by one stage only: ``T0``, the three scales and offsets
 at edges 1 to 3, ``VDRIFT`` and ``Z0`` at edges 2 and 3, and ``COS`` and
-``SIN`` at the rotation. The four-entry coordinate queue holds ``x``, ``y``,
-``z``, the tag and the flags from edge 5 to edge 13 + N. At most three points
-are in it, since a point enters every ``N`` edges and stays ``8 + N`` edges.
+``SIN`` at the rotation. The two-entry coordinate queue holds ``x``, ``y``,
+``z``, the tag and the flags from edge 5 to edge 13 + N. A point enters every
+``N`` edges and stays ``8 + N`` edges, and the queue stalls with the rest of
+the pipeline, so a pop at 13 + N meets the third push on the same edge and at
+most two points are held. An assertion in the queue fails on a push into a
+full queue without a pop.
 
 Memories and grid
 -----------------
