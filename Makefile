@@ -1,5 +1,5 @@
 DESIGN_JSON ?= design.json
-THREADS ?= 8
+export THREADS ?= 8
 LANES ?=
 
 include flow/settings.mk
@@ -26,14 +26,20 @@ VIEWS = $(SRAM_LEF) $(SRAM_LIB)
 COMMON = flow/load.tcl flow/rc.tcl $(FUNC_SDC)
 KIT = $(TECH_LEF) $(CELL_LEF) $(SLOW_LIB) $(FAST_LIB)
 
-.PHONY: all synth floorplan place_global check_place place check_floorplan layout_png clean_flow FORCE
-all: place
+.PHONY: all synth floorplan place_global check_place place cts route_global route_detail final gds \
+    check_floorplan layout_png clean_flow FORCE
+all: gds
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_6_pdn.odb
 place_global: $(BUILD)/3_2_scan_chains.odb
 check_place: $(BUILD)/3_check.ok
 place: $(BUILD)/3_place.odb
+cts: $(BUILD)/4_cts.odb
+route_global: $(BUILD)/5_1_route_global.odb
+route_detail: $(BUILD)/5_2_route_detail.odb
+final: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
 
 # RUN-TIME VIEWS
 # The SRAM Liberty limits its address and mask pins to 0.04 ns, which stops
@@ -71,6 +77,11 @@ $(eval $(call stamp,place_global,$(BUILD)/2_6_pdn.odb flow/place_global.tcl $(CO
 $(eval $(call stamp,scan_chains,$(BUILD)/3_1_place_global.odb flow/scan_chains.tcl $(COMMON)))
 $(eval $(call stamp,check_place,$(BUILD)/3_2_scan_chains.odb flow/check_place.tcl $(COMMON) $(SHIFT_SDC)))
 $(eval $(call stamp,place,$(BUILD)/3_2_scan_chains.odb flow/place.tcl $(COMMON),$(THREADS)))
+$(eval $(call stamp,cts,$(BUILD)/3_place.odb flow/cts.tcl flow/reports.tcl $(COMMON),$(THREADS)))
+$(eval $(call stamp,route_global,$(BUILD)/4_cts.odb flow/route_global.tcl flow/reports.tcl $(COMMON),$(THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
+$(eval $(call stamp,route_detail,$(BUILD)/5_1_route_global.odb flow/route_detail.tcl $(COMMON),$(THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
+$(eval $(call stamp,finish,$(BUILD)/5_2_route_detail.odb flow/finish.tcl flow/reports.tcl $(COMMON),$(RCX_RULES)))
+$(eval $(call stamp,gds,$(BUILD)/6_final.def flow/gds.py $(SRAM_LEF),$(TECH_LEF) $(CELL_LEF) $(CELL_GDS) $(SRAM_GDS) $(KLAYOUT_TECH)))
 
 # STAGES
 # Each stage reads the checkpoint before it and writes its own. The redo-NAME
@@ -102,6 +113,21 @@ $(eval $(call stage,pdn,2_5_tapcell.odb,2_6_pdn.odb))
 $(eval $(call stage,place_global,2_6_pdn.odb,3_1_place_global.odb))
 $(eval $(call stage,scan_chains,3_1_place_global.odb,3_2_scan_chains.odb))
 $(eval $(call stage,place,3_2_scan_chains.odb,3_place.odb))
+$(eval $(call stage,cts,3_place.odb,4_cts.odb))
+$(eval $(call stage,route_global,4_cts.odb,5_1_route_global.odb))
+$(eval $(call stage,route_detail,5_1_route_global.odb,5_2_route_detail.odb))
+$(eval $(call stage,finish,5_2_route_detail.odb,6_final.odb))
+
+# The final stage also writes the DEF and the netlists that the GDS and the
+# own checks read.
+export FINAL_DEF = $(BUILD)/6_final.def
+export FINAL_NETLIST = $(BUILD)/6_final.v
+export FINAL_POWER_NETLIST = $(BUILD)/6_final_power.v
+$(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb
+
+$(BUILD)/6_final.gds: $(STAMP_DIR)/gds
+	$(PYTHON_EXE) flow/gds.py $(BUILD)/6_final.def $@.tmp > $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
+	mv $@.tmp $@
 
 # The placement check runs once for each mode and leaves a marker when both
 # pass.
@@ -126,6 +152,23 @@ check_floorplan: $(BUILD)/3_2_scan_chains.odb
 
 layout_png: $(BUILD)/3_place.odb
 	openroad -python -no_splash scripts/layout_png.py $< $(BUILD)/layout.png 800
+
+final_png: $(BUILD)/6_final.odb
+	openroad -python -no_splash scripts/layout_png.py $< $(BUILD)/final.png 800
+
+include scripts/own_checks.mk
+
+# SIGN-OFF
+# Builds the block to GDS, runs the whole sign-off with its record, then the
+# own checks, and fails if any of them fails.
+signoff: $(BUILD)/6_final.gds
+	status=0; \
+	signoff run signoff/scc.toml -j $(THREADS) --record || status=1; \
+	$(MAKE) scan_shift_sim || status=1; \
+	$(MAKE) four_state_sim || status=1; \
+	$(MAKE) targets || status=1; \
+	exit $$status
+.PHONY: signoff
 
 clean_flow:
 	rm -rf $(BUILD)

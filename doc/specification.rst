@@ -294,6 +294,21 @@ by placement in the flow, and the RTL ties ``scan_out`` low.
 The monitor stages have no reset and no gate. The constant registers have no
 reset, so an AXI reset never changes a point in flight.
 
+Clock trees
+~~~~~~~~~~~
+
+Both clock ports lie on the south edge below the central channel, and the
+sinks of ``clk`` cover the whole die: the logic band, the central channel,
+the read data registers along the macro edges and the 16 SRAM clock pins.
+Each tree is built from its port with a buffered trunk to the middle of its
+sinks. The gated branches sit one clock gate and two or three buffer levels
+below the free ones, so after the tree is built every subtree that is early
+as a whole at the slow corner gets delay buffers at its input, from the root
+down. Both clocks and the SRAM clock pins are balanced to one target, the
+90th percentile of all sink arrivals, because the two clocks are phase
+aligned and exchange data, and because the SRAM address is launched by and
+its read data captured by registers of the same tree.
+
 Size
 ----
 

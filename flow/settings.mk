@@ -34,3 +34,10 @@ export PLACE_DENSITY = 0.55
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export SUPPLY_LAYER = met5
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# GDS
+export PYTHON_EXE ?= /opt/eda/bin/python3
+export KLAYOUT_TECH = $(PLATFORM_DIR)/sky130hd.lyt
+export CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+export SRAM_GDS = $(SRAM_DIR)/gds/$(SRAM).gds

@@ -49,3 +49,13 @@ the macros.
      -
      - 653,566
      - ``place-1.rst``
+   * - ``cts-0``
+     - 2e22f99
+     - clock trees, balance and repair
+     - 0.012
+     - 0.000
+     - 0.069
+     -
+     -
+     - 680,530
+     - ``cts-0.rst``

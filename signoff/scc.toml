@@ -12,6 +12,15 @@ gds = "build/scc/6_final.gds"
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 
+# SRAM PIN SLEW
+# The address and mask pins of the SRAM's Liberty view allow 0.04 ns, which
+# is 0.03 ns in the cell library's 20% to 80% terms. At ss_100C_1v60 the
+# strongest inverter (clkinv_16), placed at the pin and driven by a buf_12,
+# reaches 0.040 to 0.043 ns. The SDC's limit holds these pins instead.
+[[timing.macro_pin]]
+name = ["g_bank*.u_bank.u_sram/addr0*", "g_bank*.u_bank.u_sram/addr1*", "g_bank*.u_bank.u_sram/wmask0*"]
+reason = "the SRAM view's 0.04 ns slew limit on address and mask pins is met by no sky130_fd_sc_hd driver at ss_100C_1v60 (best 0.040 to 0.043 ns from a placed clkinv_16)"
+
 # MODES
 [[mode]]
 name = "func"

@@ -1,0 +1,60 @@
+source $::env(FLOW_DIR)/load.tcl
+load_checkpoint $::env(IN_DB)
+set ::clock_tree_built 1
+read_constraints
+set_dont_use $::env(DONT_USE_CELLS)
+
+# LAYERS
+# Lower layers carry the cell pins and rails, so they are derated most, which
+# eases detailed routing at little cost in overflow.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.15
+set_global_routing_layer_adjustment met4 0.15
+
+# CLOCK NETS
+# The tree builder gives clock nets double spacing. The global router then
+# drops it one net at a time, each time starting its overflow iterations
+# again, so the rule is taken off here.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
+
+# GLOBAL ROUTE
+global_route -congestion_iterations 50 -congestion_report_file $::env(REPORT_DIR)/route_global_congestion.rpt \
+    -verbose
+
+# TIMING REPAIR
+# Parasitics now follow the routes. New and resized cells are placed and
+# routed incrementally, and setup is repaired once more on the new routes.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -repair_tns 100 -setup_margin 0.1
+repair_timing -hold -hold_margin 0.08 -setup_margin 0.0
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/route_global_congestion.rpt
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -repair_tns 100 -setup_margin 0.1
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/route_global_congestion.rpt
+
+# Antennas are repaired after detailed routing, on the real wires. Repair
+# on the global routes put 14,444 diodes into this block.
+check_placement
+global_connect
+
+# REPORTS
+source $::env(FLOW_DIR)/reports.tcl
+estimate_parasitics -global_routing
+report_stage route_global
+report_clock_arrivals route_global
+
+write_db $::env(OUT_DB)
