@@ -49,6 +49,16 @@ the macros.
      -
      - 653,566
      - ``place-1.rst``
+   * - ``place-2``
+     - 2e22f99
+     - detailed placement and repair
+     - -0.028
+     - -0.028
+     - 0.051
+     - 825 (probe)
+     -
+     - 641,753
+     - ``place-2.rst``
    * - ``cts-0``
      - 2e22f99
      - clock trees, balance and repair
@@ -59,3 +69,13 @@ the macros.
      -
      - 680,530
      - ``cts-0.rst``
+   * - ``route-0``
+     - 6bc4155
+     - global route and repair
+     - -0.001
+     - -0.001
+     - 0.069
+     - 0
+     -
+     - 691,803
+     - ``route-0.rst``
