@@ -162,6 +162,17 @@ the pipeline, so a pop at 13 + N meets the third push on the same edge and at
 most two points are held. An assertion in the queue fails on a push into a
 full queue without a pop.
 
+The products of the front end and the lanes are registered as a sum row and a
+carry row. Where the constant part of the Booth rows (the sign corrections)
+fixes a bit of those rows for every operand, the bit is a constant and not a
+register: in each lane bit 27 of the sum row (one) and bits 0, 1, 3 and 5 of
+the carry row (zero) of x and y, and bits 26 and 27 of the sum row (one) and
+bits 0, 1, 2, 4, 26 and 27 of the carry row (zero) of z; in the front end
+bits 21 to 23 of the kept sum rows of the grid x and y products (one) and bits
+22 and 23 of their carry rows (zero), and bit 23 of the grid z sum row (one).
+The values were proved with Yosys's ``sat`` on each unit with its registers
+cut, and an assertion in each unit checks them on every loaded product.
+
 Memories and grid
 -----------------
 
@@ -409,7 +420,32 @@ core area, as OpenROAD's ``initialize_floorplan`` computes it from the netlist
 at the floorplan stage. The trial netlist has 525,000 um2 of cells and eight
 macros of 284,538 um2 (683.1 um by 416.5 um), so 46% gives a core of about
 6.08 mm2. At 1.5:1, taller than wide, the core is about 2015 um wide and
-3019 um tall. The outline is fixed from the netlist at RTL freeze.
+3019 um tall.
+
+The RTL is frozen, and with it the outline. The outline was taken by the same
+rule from the netlist of the trial RTL, 542,388 um2 of cells and 2,276,308 um2
+of macros at the floorplan stage (46.03%), with the core's corners on the rows
+and sites. The last RTL change before the freeze (constant product bits no
+longer held in registers) left 540,339 um2 of cells, 46.00% of this core
+(``build/scc/reports/floorplan.txt`` of each run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die
+     - 2041.155 um wide, 3051.730 um tall, 6.229 mm2
+   * - Core
+     - 2020.780 um wide, 3030.080 um tall, from (10.12, 10.88), 6.123 mm2
+   * - Height over width
+     - 1.4995 (core), 1.4951 (die)
+   * - Utilization at the floorplan stage
+     - 46.00% (frozen RTL)
+
+The flow sets this outline directly, so a later netlist does not move it. A
+change of the RTL after the freeze needs a reason from a report, a review or
+a failing test.
 
 .. code-block:: text
 

@@ -278,9 +278,9 @@ module scc_front_end #(
     end
 
     logic [1:0][23:0] z_high;       // bits 35:12 of the product t * VDRIFT
-    logic [1:0][23:0] ux_high;      // bits 39:16 of the product x * GX_SCALE
-    logic [1:0][23:0] uy_high;
-    logic [1:0][23:0] uz_high;
+    wire  [47:0]      ux_high;      // bits 39:16 of the product x * GX_SCALE, {carry, sum}
+    wire  [47:0]      uy_high;
+    wire  [47:0]      uz_high;
     logic             z_carry;
     logic             ux_carry;
     logic             uy_carry;
@@ -288,13 +288,60 @@ module scc_front_end #(
 
     always_ff @(posedge clk_stage2) begin
         z_high <= {z_pair[1][35:12], z_pair[0][35:12]};
-        ux_high <= {ux_pair[1][39:16], ux_pair[0][39:16]};
-        uy_high <= {uy_pair[1][39:16], uy_pair[0][39:16]};
-        uz_high <= {uz_pair[1][39:16], uz_pair[0][39:16]};
         z_carry <= 1'((13'(z_pair[0][11:0]) + 13'(z_pair[1][11:0])) >> 12);
         ux_carry <= 1'((17'(ux_pair[0][15:0]) + 17'(ux_pair[1][15:0])) >> 16);
         uy_carry <= 1'((17'(uy_pair[0][15:0]) + 17'(uy_pair[1][15:0])) >> 16);
         uz_carry <= 1'((17'(uz_pair[0][15:0]) + 17'(uz_pair[1][15:0])) >> 16);
+    end
+
+    // Some bits of the grid products are the same for every operand: the
+    // constant part of the Booth rows (the sign corrections) leaves them at
+    // one or zero. Those bits are constants here and not registers, so that
+    // no register holds a value that its input can never give. Bit i of a
+    // mask is bit i of {carry row, sum row} of the kept bits; the assertion
+    // holds the row arithmetic to these values.
+    localparam logic [47:0] UXY_FIXED = 48'hc000_00e0_0000;
+    localparam logic [47:0] UXY_VALUE = 48'h0000_00e0_0000;
+    localparam logic [47:0] UZ_FIXED  = 48'h0000_0080_0000;
+    localparam logic [47:0] UZ_VALUE  = 48'h0000_0080_0000;
+
+    logic [47:0] ux_high_next;
+    logic [47:0] uy_high_next;
+    logic [47:0] uz_high_next;
+    assign ux_high_next = {ux_pair[1][39:16], ux_pair[0][39:16]};
+    assign uy_high_next = {uy_pair[1][39:16], uy_pair[0][39:16]};
+    assign uz_high_next = {uz_pair[1][39:16], uz_pair[0][39:16]};
+
+    for (genvar i = 0; i < 48; i++) begin : g_high_bit
+        if (UXY_FIXED[i]) begin : g_xy_fixed
+            assign ux_high[i] = UXY_VALUE[i];
+            assign uy_high[i] = UXY_VALUE[i];
+        end else begin : g_xy_register
+            logic ux_q;
+            logic uy_q;
+            always_ff @(posedge clk_stage2) begin
+                ux_q <= ux_high_next[i];
+                uy_q <= uy_high_next[i];
+            end
+            assign ux_high[i] = ux_q;
+            assign uy_high[i] = uy_q;
+        end
+        if (UZ_FIXED[i]) begin : g_z_fixed
+            assign uz_high[i] = UZ_VALUE[i];
+        end else begin : g_z_register
+            logic uz_q;
+            always_ff @(posedge clk_stage2) begin
+                uz_q <= uz_high_next[i];
+            end
+            assign uz_high[i] = uz_q;
+        end
+    end
+
+    always_ff @(posedge clk_stage2) begin
+        if ((^{ux_high_next, uy_high_next, uz_high_next}) !== 1'bx) begin
+            assert ((ux_high_next & UXY_FIXED) == UXY_VALUE && (uy_high_next & UXY_FIXED) == UXY_VALUE
+                    && (uz_high_next & UZ_FIXED) == UZ_VALUE);
+        end
     end
 
     // EDGE 3: Z AND GRID COORDINATES

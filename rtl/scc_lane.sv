@@ -224,9 +224,9 @@ module scc_lane #(
     logic [1:0][27:0] x_pair_next;
     logic [1:0][27:0] y_pair_next;
     logic [1:0][27:0] z_pair_next;
-    logic [1:0][27:0] x_pair;
-    logic [1:0][27:0] y_pair;
-    logic [1:0][27:0] z_pair;
+    wire  [55:0]      x_pair;       // {carry row, sum row}
+    wire  [55:0]      y_pair;
+    wire  [55:0]      z_pair;
 
     always_comb begin
         x_rows = booth_rows({1'b0, node_weight}, 17, word_align3[10:0], 11);
@@ -237,10 +237,47 @@ module scc_lane #(
         z_pair_next = reduce_rows(z_rows, 7);
     end
 
+    // Some bits of the product pairs are the same for every operand: the
+    // constant part of the Booth rows (the sign corrections) leaves them at
+    // one or zero. Those bits are constants here and not registers, so that
+    // no register holds a value that its input can never give. Bit i of a
+    // mask is bit i of {carry row, sum row}; the assertion holds the row
+    // arithmetic to these values.
+    localparam logic [55:0] XY_FIXED = 56'h00000_2b800_0000;
+    localparam logic [55:0] XY_VALUE = 56'h00000_00800_0000;
+    localparam logic [55:0] Z_FIXED  = 56'hc0000_17c00_0000;
+    localparam logic [55:0] Z_VALUE  = 56'h00000_00c00_0000;
+
+    for (genvar i = 0; i < 56; i++) begin : g_pair_bit
+        if (XY_FIXED[i]) begin : g_xy_fixed
+            assign x_pair[i] = XY_VALUE[i];
+            assign y_pair[i] = XY_VALUE[i];
+        end else begin : g_xy_register
+            logic x_q;
+            logic y_q;
+            always_ff @(posedge clk_product) begin
+                x_q <= x_pair_next[i/28][i%28];
+                y_q <= y_pair_next[i/28][i%28];
+            end
+            assign x_pair[i] = x_q;
+            assign y_pair[i] = y_q;
+        end
+        if (Z_FIXED[i]) begin : g_z_fixed
+            assign z_pair[i] = Z_VALUE[i];
+        end else begin : g_z_register
+            logic z_q;
+            always_ff @(posedge clk_product) begin
+                z_q <= z_pair_next[i/28][i%28];
+            end
+            assign z_pair[i] = z_q;
+        end
+    end
+
     always_ff @(posedge clk_product) begin
-        x_pair <= x_pair_next;
-        y_pair <= y_pair_next;
-        z_pair <= z_pair_next;
+        if ((^{x_pair_next, y_pair_next, z_pair_next}) !== 1'bx) begin
+            assert ((x_pair_next & XY_FIXED) == XY_VALUE && (y_pair_next & XY_FIXED) == XY_VALUE
+                    && (z_pair_next & Z_FIXED) == Z_VALUE);
+        end
     end
 
     // EDGE 12+n: ACCUMULATE
