@@ -26,7 +26,7 @@ VIEWS = $(SRAM_LEF) $(SRAM_LIB)
 COMMON = flow/load.tcl flow/rc.tcl $(FUNC_SDC)
 KIT = $(TECH_LEF) $(CELL_LEF) $(SLOW_LIB) $(FAST_LIB)
 
-.PHONY: all synth floorplan place_global check_place place cts route_global route_detail final gds \
+.PHONY: all synth floorplan place_global check_place place cts route_global route_detail antennas eco_timing final gds \
     check_floorplan layout_png clean_flow FORCE
 all: gds
 
@@ -38,6 +38,8 @@ place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 route_global: $(BUILD)/5_1_route_global.odb
 route_detail: $(BUILD)/5_2_route_detail.odb
+antennas: $(BUILD)/5_3_antennas.odb
+eco_timing: $(BUILD)/5_4_eco_timing.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
@@ -67,7 +69,7 @@ $(STAMP_DIR)/$(1): FORCE | $(filter $(BUILD)/%,$(2))
 endef
 
 $(eval $(call stamp,synth,$(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl $(SRAM_LIB),$(LANES) $(SLOW_LIB) $(SYNTH_DONT_USE) $(CLOCK_PERIOD_PS)))
-$(eval $(call stamp,floorplan,$(BUILD)/1_synth.v flow/floorplan.tcl $(COMMON) $(VIEWS),$(KIT) $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(CORE_MARGIN)))
+$(eval $(call stamp,floorplan,$(BUILD)/1_synth.v flow/floorplan.tcl $(COMMON) $(VIEWS),$(KIT) $(DIE_AREA) $(CORE_AREA)))
 $(eval $(call stamp,scan,$(BUILD)/2_1_floorplan.odb flow/scan.tcl $(COMMON)))
 $(eval $(call stamp,macros,$(BUILD)/2_2_scan.odb flow/macros.tcl $(COMMON)))
 $(eval $(call stamp,pins,$(BUILD)/2_3_macros.odb flow/pins.tcl $(COMMON),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
@@ -80,7 +82,9 @@ $(eval $(call stamp,place,$(BUILD)/3_2_scan_chains.odb flow/place.tcl $(COMMON),
 $(eval $(call stamp,cts,$(BUILD)/3_place.odb flow/cts.tcl flow/reports.tcl $(COMMON),$(THREADS)))
 $(eval $(call stamp,route_global,$(BUILD)/4_cts.odb flow/route_global.tcl flow/reports.tcl $(COMMON),$(THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
 $(eval $(call stamp,route_detail,$(BUILD)/5_1_route_global.odb flow/route_detail.tcl $(COMMON),$(THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
-$(eval $(call stamp,finish,$(BUILD)/5_2_route_detail.odb flow/finish.tcl flow/reports.tcl $(COMMON),$(RCX_RULES)))
+$(eval $(call stamp,antennas,$(BUILD)/5_2_route_detail.odb flow/antennas.tcl $(COMMON),$(THREADS) $(ANTENNA_ROUNDS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
+$(eval $(call stamp,eco_timing,$(BUILD)/5_3_antennas.odb flow/extract.tcl flow/eco_timing.tcl flow/reports.tcl $(COMMON),$(THREADS) $(ANTENNA_ROUNDS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(RCX_RULES_SLOW) $(RCX_RULES_FAST)))
+$(eval $(call stamp,finish,$(BUILD)/5_4_eco_timing.odb flow/finish.tcl flow/extract.tcl flow/report_final.tcl flow/reports.tcl $(COMMON),$(RCX_RULES_SLOW) $(RCX_RULES_FAST)))
 $(eval $(call stamp,gds,$(BUILD)/6_final.def flow/gds.py $(SRAM_LEF),$(TECH_LEF) $(CELL_LEF) $(CELL_GDS) $(SRAM_GDS) $(KLAYOUT_TECH)))
 
 # STAGES
@@ -116,7 +120,31 @@ $(eval $(call stage,place,3_2_scan_chains.odb,3_place.odb))
 $(eval $(call stage,cts,3_place.odb,4_cts.odb))
 $(eval $(call stage,route_global,4_cts.odb,5_1_route_global.odb))
 $(eval $(call stage,route_detail,5_1_route_global.odb,5_2_route_detail.odb))
-$(eval $(call stage,finish,5_2_route_detail.odb,6_final.odb))
+$(eval $(call stage,antennas,5_2_route_detail.odb,5_3_antennas.odb))
+
+# Extraction runs in a session of its own for each corner (flow/extract.tcl):
+# $(1) database, $(2) rules, $(3) SPEF.
+extract = mkdir -p $(LOG_DIR) && IN_DB=$(1) RCX_FILE=$(2) SPEF_OUT=$(3) \
+    openroad -exit -no_init -no_splash -threads $(THREADS) -log $(LOG_DIR)/extract_$(notdir $(basename $(3))).log flow/extract.tcl
+
+# The timing ECO reads the parasitics of the routed database.
+$(BUILD)/5_4_eco_timing.odb: export SLOW_SPEF = $(BUILD)/5_3_slow.spef
+$(BUILD)/5_4_eco_timing.odb: export FAST_SPEF = $(BUILD)/5_3_fast.spef
+$(BUILD)/5_4_eco_timing.odb: $(STAMP_DIR)/eco_timing
+	$(call extract,$(BUILD)/5_3_antennas.odb,$(RCX_RULES_SLOW),$(SLOW_SPEF))
+	$(call extract,$(BUILD)/5_3_antennas.odb,$(RCX_RULES_FAST),$(FAST_SPEF))
+	$(call openroad,eco_timing,$(BUILD)/5_3_antennas.odb,$@)
+
+# The final stage fills the rows and writes the views, then reports timing
+# with the parasitics of each corner.
+$(BUILD)/6_final.odb: export SLOW_SPEF = $(BUILD)/6_final_slow.spef
+$(BUILD)/6_final.odb: export FAST_SPEF = $(BUILD)/6_final_fast.spef
+$(BUILD)/6_final.odb: export REPORT_STAGE = final
+$(BUILD)/6_final.odb: $(STAMP_DIR)/finish
+	$(call openroad,finish,$(BUILD)/5_4_eco_timing.odb,$@)
+	$(call extract,$@,$(RCX_RULES_SLOW),$(SLOW_SPEF))
+	$(call extract,$@,$(RCX_RULES_FAST),$(FAST_SPEF))
+	$(call openroad,report_final,$@,)
 
 # The final stage also writes the DEF and the netlists that the GDS and the
 # own checks read.
@@ -126,8 +154,8 @@ export FINAL_POWER_NETLIST = $(BUILD)/6_final_power.v
 $(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb
 
 $(BUILD)/6_final.gds: $(STAMP_DIR)/gds
-	$(PYTHON_EXE) flow/gds.py $(BUILD)/6_final.def $@.tmp > $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
-	mv $@.tmp $@
+	$(PYTHON_EXE) flow/gds.py $(BUILD)/6_final.def $(BUILD)/6_final.tmp.gds > $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
+	mv $(BUILD)/6_final.tmp.gds $@
 
 # The placement check runs once for each mode and leaves a marker when both
 # pass.

@@ -71,13 +71,18 @@ before the RTL was written. The last column names the testbench run
      - minor
      - The compare of the pending write with the pin address feeds the D
        input of the existing stall register, so the ECO adds logic only.
-     - ECO revision's testbench (not written yet)
+     - In the base revision, the collision assertion in ``scc_stall`` checks
+       that every edge with a write and a read of one word is already in
+       ``stall_next``, which is the register input the ECO term joins. The
+       ``random`` runs reach it. The ECO revision's own testbench comes
+       with the ECO.
    * - R8
      - ``addr1[8:7]`` sit on the macro's bottom edge, in the write channel.
      - minor
      - The floorplan keeps the corner of each write channel for their
        drivers and counts them in the channel's tracks.
-     - floorplan check in CI (pin sides); global route congestion not run yet
+     - floorplan check in CI (pin sides); global route ``route-0`` (no
+       overflow)
    * - R9
      - No register drives an SRAM address pin within the macro's 0.04 ns
        transition limit at ss.
@@ -90,7 +95,7 @@ before the RTL was written. The last column names the testbench run
      - A scan shift writes random words into the grid.
      - minor
      - The wrapper holds ``csb0`` and ``csb1`` high while ``scan_en`` is high.
-     - scan shift simulation (not written yet)
+     - scan shift simulation (``make scan_shift_sim``)
    * - R11
      - The cell table did not add up and had no coordinate delay line.
      - minor

@@ -190,6 +190,7 @@ the flow's settings to the floorplan and scan targets: utilization at the
 floorplan stage, aspect ratio, macro columns and orientations, keep-outs
 beside the macros, pin edges by interface, routing and supply layers, scan
 flops and the clock of each chain. It was seen to fail once on a bad input:
-with a copy of the settings that sets ``CORE_UTILIZATION = 50``, on the
-database of run ``place-1``, it prints ``FAIL  flow sets utilization 50 %,
-target 46.0 %`` and exits with 1.
+with a copy of the settings whose ``CORE_AREA`` is square, on the placed
+database of the flow at commit bd26ded with the outline fixed, it prints
+``FAIL  flow sets a core of 2020.78 x 2020.02 um, height to width 1.000,
+target 1.5`` and exits with 1; with the committed settings all 34 lines pass.

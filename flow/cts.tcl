@@ -19,7 +19,7 @@ set_propagated_clock [all_clocks]
 # on the south edge, and nothing else buffers that wire.
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length 800
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 detailed_placement
 
 # BALANCE

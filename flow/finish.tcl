@@ -9,19 +9,9 @@ global_connect
 check_placement
 
 # VIEWS
-# The database and the DEF are written before extraction, which would drop the
-# router's patches.
+# Parasitics are extracted and reported from these views in sessions of their
+# own, since extraction drops the router's patches.
 write_db $::env(OUT_DB)
 write_def $::env(FINAL_DEF)
 write_verilog $::env(FINAL_NETLIST)
 write_verilog -include_pwr_gnd $::env(FINAL_POWER_NETLIST)
-
-# REPORTS
-# Timing here uses the flow's own extraction. Sign-off extracts again.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(BUILD_DIR)/6_final.spef
-read_spef $::env(BUILD_DIR)/6_final.spef
-source $::env(FLOW_DIR)/reports.tcl
-report_stage final
-report_clock_arrivals final

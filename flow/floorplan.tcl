@@ -11,9 +11,8 @@ read_constraints
 
 # OUTLINE
 initialize_floorplan -site unithd \
-    -utilization $::env(CORE_UTILIZATION) \
-    -aspect_ratio $::env(CORE_ASPECT_RATIO) \
-    -core_space $::env(CORE_MARGIN)
+    -die_area $::env(DIE_AREA) \
+    -core_area $::env(CORE_AREA)
 
 # TRACKS
 make_tracks li1 -x_offset 0.23 -x_pitch 0.46 -y_offset 0.17 -y_pitch 0.34

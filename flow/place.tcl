@@ -10,9 +10,11 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 
 # LEGALIZATION
-# conb_1 beside some cells breaks npc.2, so tie cells keep a site free on
-# each side.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# conb_1 and and2_0 beside some cells break npc.2 (their nitride poly cut
+# bands differ in height from their neighbours', which leaves a notch under
+# 0.27 um), so these cells keep a site free on each side. Sign-off DRC of the
+# first routed block found and2_0 beside o21ai_0 and beside a32oi_1.
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 detailed_placement
 
 # TIMING REPAIR

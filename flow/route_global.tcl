@@ -36,7 +36,7 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100 -setup_margin 0.1
 repair_timing -hold -hold_margin 0.08 -setup_margin 0.0
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/route_global_congestion.rpt
 

@@ -23,9 +23,13 @@ export CLOCK_PERIOD_PS = 12475
 export SYNTH_DONT_USE = $(DONT_USE_CELLS) sky130_fd_sc_hd__edfx* sky130_fd_sc_hd__dfxbp_*
 
 # FLOORPLAN
-export CORE_UTILIZATION = 46
-export CORE_ASPECT_RATIO = 1.5
-export CORE_MARGIN = 10
+# The outline is fixed since RTL freeze. It was derived from the netlist of
+# that day by the specification's rule: cells and macros fill 46% of the core,
+# the core is 1.5 times as tall as wide, with a 10 um margin to the die, and
+# the corners snapped to the rows and sites as initialize_floorplan places
+# them. Die and core are in um (x0 y0 x1 y1).
+export DIE_AREA = 0 0 2041.155 3051.73
+export CORE_AREA = 10.12 10.88 2030.90 3040.96
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
@@ -34,7 +38,13 @@ export PLACE_DENSITY = 0.55
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export SUPPLY_LAYER = met5
-export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+# Each round of antenna repair puts diodes on the nets that still break
+# the rule and routes them again, about 10 minutes at eight threads.
+export ANTENNA_ROUNDS = 3
+# Extraction rules of the kit: maximum RC for the slow corner, minimum RC for
+# the fast one, as sign-off extracts them.
+export RCX_RULES_SLOW = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export RCX_RULES_FAST = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 
 # GDS
 export PYTHON_EXE ?= /opt/eda/bin/python3

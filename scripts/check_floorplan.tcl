@@ -51,10 +51,13 @@ close $limits
 regexp {top_layer\s*=\s*"([^"]+)"} $limits_text -> top_layer
 regexp {top_supply_layer\s*=\s*"([^"]+)"} $limits_text -> supply_layer
 
-result [expr {[dict get $flow CORE_UTILIZATION] == $target_utilization}] \
-    "flow sets utilization [dict get $flow CORE_UTILIZATION] %, target $target_utilization %"
-result [expr {[dict get $flow CORE_ASPECT_RATIO] == $target_aspect}] \
-    "flow sets aspect ratio [dict get $flow CORE_ASPECT_RATIO], target $target_aspect"
+# The outline is fixed in the settings: the core must be taller than wide
+# by the target ratio, within 1%.
+lassign [dict get $flow CORE_AREA] core_x0 core_y0 core_x1 core_y1
+set flow_aspect [expr {($core_y1 - $core_y0) / double($core_x1 - $core_x0)}]
+result [expr {abs($flow_aspect - $target_aspect) <= 0.01 * $target_aspect}] \
+    [format "flow sets a core of %.2f x %.2f um, height to width %.3f, target %.1f" \
+        [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $flow_aspect $target_aspect]
 result [expr {[dict get $flow MIN_ROUTING_LAYER] eq "met1" && [dict get $flow MAX_ROUTING_LAYER] eq $top_layer}] \
     "flow routes signals on [dict get $flow MIN_ROUTING_LAYER] to [dict get $flow MAX_ROUTING_LAYER], limit $top_layer"
 result [expr {[dict get $flow SUPPLY_LAYER] eq $supply_layer}] \

@@ -21,6 +21,22 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 name = ["g_bank*.u_bank.u_sram/addr0*", "g_bank*.u_bank.u_sram/addr1*", "g_bank*.u_bank.u_sram/wmask0*"]
 reason = "the SRAM view's 0.04 ns slew limit on address and mask pins is met by no sky130_fd_sc_hd driver at ss_100C_1v60 (best 0.040 to 0.043 ns from a placed clkinv_16)"
 
+# STRUCTURE
+# Every register reads these four bits as zero: the identity register holds
+# 0x5CC0 in [31:16], whose bits 31, 29, 25 and 24 are zero, and no other
+# register uses them (Interface, AXI4-Lite registers).
+[[allow]]
+what = "constant_output"
+names = ["s_axi_rdata[24]", "s_axi_rdata[25]", "s_axi_rdata[29]", "s_axi_rdata[31]"]
+reason = "bits 31, 29, 25 and 24 read as zero in every register, the identity value 0x5CC0 in [31:16] included"
+
+# The registers are word aligned and the low two address bits are ignored
+# (Interface, AXI4-Lite registers).
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "the register map is word aligned and ignores the two low byte address bits"
+
 # MODES
 [[mode]]
 name = "func"

@@ -1,0 +1,91 @@
+source $::env(FLOW_DIR)/load.tcl
+load_checkpoint $::env(IN_DB)
+set ::clock_tree_built 1
+read_constraints
+set_dont_use $::env(DONT_USE_CELLS)
+set_thread_count $::env(THREADS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source $::env(FLOW_DIR)/reports.tcl
+
+# TIMING ECO ON THE ROUTED BLOCK
+# Slack is read from parasitics extracted from the routed wires. Setup and
+# hold are repaired with a margin, only new and resized cells move, and only
+# the nets whose pins were added, moved or resized are routed again.
+# The parasitics were extracted from this database in sessions of their own,
+# maximum RC for the slow corner and minimum RC for the fast one.
+read_spef -corner slow $::env(SLOW_SPEF)
+read_spef -corner fast $::env(FAST_SPEF)
+report_stage eco_timing_before
+
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+global_route -start_incremental
+# A clock net whose sinks lie far from its buffer gets slow edges there
+# (sign-off's clock slew limit is 150 ps at the typical corner), so long clock
+# wires are buffered first.
+repair_clock_nets -max_wire_length 300
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -repair_tns 100 -setup_margin 0.1
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
+
+# Cells that repair did not touch are locked while the new ones are legalised.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Nets with a pin on a new, resized or moved cell lose their wires and are
+# routed again.
+set changed 0
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set touched [$net getName] $net
+    }
+}
+foreach {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco_timing: $changed cells added, moved or resized, [dict size $touched] nets routed again"
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/eco_timing_congestion.rpt
+detailed_route -output_drc $::env(REPORT_DIR)/eco_timing_drc.rpt -verbose 1
+global_connect
+
+# Rerouted nets can break the antenna rule again.
+for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
+    set antennas [check_antennas]
+    puts "eco_timing: antenna round $round, $antennas nets over the antenna ratio"
+    if {$antennas == 0} break
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+    detailed_route -output_drc $::env(REPORT_DIR)/eco_timing_drc.rpt -verbose 1
+    global_connect
+}
+set antennas [check_antennas -report_file $::env(REPORT_DIR)/eco_timing_antennas.rpt]
+puts "eco_timing: $antennas nets over the antenna ratio after repair"
+
+write_db $::env(OUT_DB)
