@@ -359,7 +359,7 @@ def simulate(args, lengths, work):
         os.path.join(args.root, "tb/scan_shift_tb.sv"), os.path.join(args.root, "tb/sram_stub.sv"),
         args.netlist, os.path.join(kit, "primitives.v"), os.path.join(kit, "sky130_fd_sc_hd.v"),
     ]
-    run_command = ["vvp", "-n", image, f"+pattern={pattern}", f"+cycles={cycles}"]
+    run_command = ["vvp", "-n", image, f"+pattern={pattern}", f"+cycles={cycles}", "+report_selects"]
     for name, command in (("compile", compile_command), ("run", run_command)):
         started = time.time()
         log_path = os.path.join(work, f"{name}.log")
@@ -380,10 +380,13 @@ def simulate(args, lengths, work):
 
     outputs = {}
     done = False
+    selects = []
     with open(os.path.join(work, "run.log")) as handle:
         for line in handle:
             if line.startswith("SHIFT ERROR"):
                 raise Failure(line.strip())
+            if line.startswith("SRAM SELECT"):
+                selects.append(line.strip())
             match = re.match(r"^SHIFT (\d+) ([01]{8}) ([01xzXZ]{8})$", line.strip())
             if match:
                 outputs[int(match.group(1))] = match.group(3)[::-1].lower()
@@ -391,7 +394,7 @@ def simulate(args, lengths, work):
                 done = True
     if not done or sorted(outputs) != list(range(cycles)):
         raise Failure(f"simulation log is incomplete, {len(outputs)} of {cycles} cycles")
-    return streams, outputs, cycles
+    return streams, outputs, cycles, selects
 
 
 def compare(stream, observed, length, parity, cycles):
@@ -458,7 +461,11 @@ def main():
         raise Failure("the chains are not intact, so no shift is simulated")
 
     # SHIFT
-    streams, observed, cycles = simulate(args, lengths, args.work)
+    streams, observed, cycles, selects = simulate(args, lengths, args.work)
+    # Review finding R10: a shift must not select an SRAM port, or it would
+    # write random words into the grid.
+    first = f", first: {selects[0]}" if selects else ""
+    result(not selects, f"{len(selects)} SRAM port selects in {cycles} shift cycles{first}")
     for chain, entry in enumerate(chains):
         column = "".join(observed[k][chain] for k in range(cycles))
         at_length, matching, unknown = compare(streams[chain], column, lengths[chain], entry["parity"], cycles)

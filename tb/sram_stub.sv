@@ -53,6 +53,16 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
       dout0 <= #(ACCESS_NS) memory[addr0_q];
   end
 
+  // SELECTS
+  // With +report_selects, each rising clock edge at which a chip select is
+  // not high is printed, for benches in which no port may be selected.
+  bit report_selects;
+  initial report_selects = $test$plusargs("report_selects");
+  always @(posedge clk0)
+    if (report_selects && csb0 !== 1'b1) $display("SRAM SELECT %m port 0 csb0=%b at %t", csb0, $time);
+  always @(posedge clk1)
+    if (report_selects && csb1 !== 1'b1) $display("SRAM SELECT %m port 1 csb1=%b at %t", csb1, $time);
+
   // PORT 1
   always @(posedge clk1) begin
     csb1_q  <= csb1;
