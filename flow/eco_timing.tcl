@@ -25,11 +25,19 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-# A clock net whose sinks lie far from its buffer gets slow edges there
-# (sign-off's clock slew limit is 150 ps at the typical corner), so long clock
-# wires are buffered first.
-repair_clock_nets -max_wire_length 300
-repair_design -slew_margin 20 -cap_margin 20
+# Clock nets are left as the tree stage built them. repair_clock_nets at
+# 300 um here put chains of clkbuf_1 into the clk trunk, which moved the clk
+# registers 2.8 ns later than the s_axi_aclk ones at the fast corner.
+# Slew and capacitance are repaired on parasitics estimated from the
+# placement, since a net that repair splits has no extracted parasitics and
+# looked unloaded: with the extracted ones alone, repair put clkbuf_1 cells
+# on nets of 1 mm (run signoff-1). The smallest buffers are left out for the
+# same reason. Timing is then repaired on the extracted parasitics.
+set_dont_use {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__buf_1}
+estimate_parasitics -placement
+repair_design -slew_margin 30 -cap_margin 30
+read_spef -corner slow $::env(SLOW_SPEF)
+read_spef -corner fast $::env(FAST_SPEF)
 repair_timing -setup -repair_tns 100 -setup_margin 0.1
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
 

@@ -8,11 +8,13 @@ top_name = os.environ["DESIGN_TOP"]
 
 # LAYER MAP
 # The platform's technology file gives the DEF layer map. Its LEF list is
-# relative to the DEF's folder, so the LEFs are named here in full.
+# relative to the DEF's folder, so the LEFs are named here in full, as
+# absolute paths: a relative one is also taken from the DEF's folder, and the
+# SRAMs were then placed without their LEF (run signoff-1).
 technology = db.Technology()
 technology.load(os.environ["KLAYOUT_TECH"])
 options = technology.load_layout_options
-options.lefdef_config.lef_files = [os.environ[name] for name in ("TECH_LEF", "CELL_LEF", "SRAM_LEF")]
+options.lefdef_config.lef_files = [os.path.abspath(os.environ[name]) for name in ("TECH_LEF", "CELL_LEF", "SRAM_LEF")]
 options.lefdef_config.read_lef_with_def = False
 
 # DEF
