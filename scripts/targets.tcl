@@ -274,6 +274,8 @@ proc monitor_loads {net} {
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
             set pin [[$iterm getMTerm] getName]
+            # Antenna diodes hang on the net and pass nothing on.
+            if {[string match sky130_fd_sc_hd__diode_* $master]} continue
             if {[scan_flop $inst]} {
                 if {$pin eq "D"} { lappend found [list flop $inst $inverted] }
                 if {$pin in {D SCD SCE}} continue
