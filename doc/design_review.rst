@@ -89,13 +89,16 @@ before the RTL was written. The last column names the testbench run
      - minor
      - Each ``addr0``, ``addr1`` and ``wmask0`` net ends in an inv_16 at the
        pin. Pins that still miss are listed with their measured slew.
-     - SRAM pin slews at placement (``place-1``); sign-off electrical check
-       not run yet
+     - SRAM pin slews at placement (``place-1``); sign-off ``electrical``
+       check of ``signoff-2``: 154 of the 176 pins read 0.040 to 0.043 ns at
+       ss against the view's 0.04 ns and are held to the SDC's 1 ns under
+       ``[[timing.macro_pin]]``
    * - R10
      - A scan shift writes random words into the grid.
      - minor
      - The wrapper holds ``csb0`` and ``csb1`` high while ``scan_en`` is high.
-     - scan shift simulation (``make scan_shift_sim``)
+     - scan shift simulation (``make scan_shift_sim``): no SRAM port
+       selected in any shift cycle
    * - R11
      - The cell table did not add up and had no coordinate delay line.
      - minor

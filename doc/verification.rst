@@ -194,3 +194,62 @@ with a copy of the settings whose ``CORE_AREA`` is square, on the placed
 database of the flow at commit bd26ded with the outline fixed, it prints
 ``FAIL  flow sets a core of 2020.78 x 2020.02 um, height to width 1.000,
 target 1.5`` and exits with 1; with the committed settings all 34 lines pass.
+
+Own checks
+----------
+
+Three checks of the project's own cover what ``signoff`` does not. Each runs
+from ``make`` and prints one ``PASS`` or ``FAIL`` line a check, and exits
+with 1 on any failure, a missing input or a tool that does not finish.
+
+``make scan_shift_sim`` (``scripts/scan_shift_sim.py``, ``tb/scan_shift_tb.sv``)
+  Reads the final netlist, traces each of the eight chains from
+  ``scan_in[k]`` through the scan inputs of its flops, buffers and inverters
+  to ``scan_out[k]``, and compares the order with the flow's chain report.
+  It then simulates the netlist in Icarus with the kit's cell models in shift
+  mode (``scan_en`` high, both clocks at the shift period), shifts a random
+  pattern through every chain and checks that each chain returns it after
+  exactly its length, and that no SRAM chip select falls while ``scan_en`` is
+  high (review finding R10).
+  It was seen to fail on two bad inputs, both copies of the final netlist
+  of run ``signoff-0``: with the scan inputs of two flops of chains 0 and 4
+  swapped, the trace finds chain 0 ending at ``scan_out[4]`` after 555 flops
+  and chain 4 at ``scan_out[0]`` after 1,131, and no shift is simulated; with
+  ``csb1`` of bank 0 tied low, the chains shift intact but 1,003 SRAM port
+  selects in 1,003 shift cycles fail the run. Both exit with 1. On the
+  unchanged netlist of that run all 17 checks pass: 6,205 flops in eight
+  chains (seven of 843 on ``clk``, one of 304 on ``s_axi_aclk``), each shift
+  exact at its length, no SRAM port selected, in about 100 s.
+  On the final netlist of run ``signoff-2`` it passes: 6,179 flops in eight
+  chains (839 or 840 on ``clk``, 304 on ``s_axi_aclk``), no SRAM port
+  selected in 1,000 shift cycles.
+
+``make four_state_sim`` (``scripts/four_state_sim.py``, ``tb/four_state_tb.sv``)
+  Simulates the RTL in Icarus, four-state, through both resets, a grid load,
+  traffic and AXI reads, and checks after each reset that no control output
+  (``clu_ready``, ``pt_valid``, the AXI handshakes and responses) is unknown.
+  On commit 3655a22 it passes: 0 unknown values in 1,519 samples, 104
+  clusters, 101 points, 33 writes and 6 reads, no RTL assertion failed. It was
+  seen to fail once on a bad input: with a copy of ``scc_out_buffer.sv`` in
+  which the reset of ``head_valid`` holds its value, it reports 1,329 unknown
+  control output values and 126 assertion failures, and exits with 1.
+
+``make targets`` (``scripts/targets.tcl``)
+  Measures on the final database and the sign-off report the targets that
+  ``signoff`` does not: utilization at the floorplan stage by the
+  specification's rule, the core against that rule, the outline kept from
+  the floorplan, skew and insertion delay at the port registers of each
+  interface at ss_100C_1v60 and ff_n40C_1v95, the monitor bus's register
+  stages, and the cycles per point, points per us and latency that the bench
+  measured at the chosen ``LANES``. The skew limit at the port registers,
+  0.37 ns (the clock uncertainty that the port budgets carry), is the
+  project's own choice; the specification gives none.
+  On the final database of run ``signoff-2`` the first pass failed on a fault
+  of the script itself: antenna diodes on the ``mon_in`` nets counted as
+  loads, so no monitor bit showed its two stages. With diodes passed over
+  (commit 25c1419) all 27 targets pass (``runs/signoff-2/targets.txt``):
+  utilization 46.00% at the floorplan stage, core 1.499:1 and within 1% of
+  the rule, port-register skew 0.030 to 0.196 ns, 8 cycles a point, 10.02
+  points per us, 24 cycles of latency. It was seen to fail on a bad input:
+  with ``SKEW_LIMIT_NS=0.05`` on the same database, the skew and insertion
+  delay rows of the interfaces fail and it exits with an error.

@@ -3,8 +3,10 @@ Runs
 
 One row for each run that decided something. Slack is at ss_100C_1v60 for
 setup and at the worst of ss_100C_1v60 and ff_n40C_1v95 for hold, with
-estimated parasitics before routing. Area is the standard-cell area without
-the macros.
+estimated parasitics before routing and with sign-off's extraction in the
+``signoff-*`` runs. Area is the standard-cell area without the macros (from
+the sign-off runs on, with antenna diodes and without fill). DRC is the
+count of the kit's deck on the GDS.
 
 .. list-table::
    :header-rows: 1
@@ -79,3 +81,33 @@ the macros.
      -
      - 691,803
      - ``route-0.rst``
+   * - ``signoff-0``
+     - bd26ded (RTL), routing stages of 0c1bc93 in first form
+     - GDS, whole sign-off run (FAIL)
+     - -0.328
+     - -1.256
+     - 0.035
+     - 0
+     - 2
+     - 712,486
+     - ``signoff-0.rst``
+   * - ``signoff-1``
+     - 3655a22 (RTL), 0c1bc93 (flow) with the ECO's clock repair removed
+     - GDS, sign-off run stopped at ``drc``
+     - 0.034
+     - 0
+     - 0.062
+     - 0
+     -
+     -
+     - ``signoff-1.rst``
+   * - ``signoff-2``
+     - 3655a22 (RTL), 0661262 (flow)
+     - GDS, whole sign-off run (FAIL: clocks, electrical)
+     - 0.021
+     - 0
+     - 0.047
+     - 0
+     - 0
+     - 723,101
+     - ``signoff-2.rst``
