@@ -46,9 +46,10 @@ Runs
        clusters aimed at the carries of the coordinate products.
    * - ``core_reset``
      - ``rst_n`` alone in traffic, in full backpressure, in a grid load, and
-       before, during and after a grid write. A one-cycle pulse between two
-       ``s_axi_aclk`` edges during a grid write. The first cluster and the
-       first grid write after the reset.
+       before, during and after a grid write. A one-cycle pulse at each of 16
+       edges after a transfer in a full pipeline, and with the output buffer
+       held. A one-cycle pulse between two ``s_axi_aclk`` edges during a grid
+       write. The first cluster and the first grid write after the reset.
    * - ``axi_reset``
      - ``s_axi_aresetn`` alone in traffic (the points in flight complete with
        their constants), with B and R waiting, and around grid writes. The

@@ -135,6 +135,13 @@ module scc_addr_weight (
 
     localparam logic [127:0] NEGATIVE_WEIGHT0 = negative_weight0_table();
 
+    // LOCAL RESET
+    logic rst_n_q;      // rst_n one edge late, for this unit only
+
+    always_ff @(posedge clk) begin
+        rst_n_q <= rst_n;
+    end
+
     // CLOCK GATES
 
     logic valid5;
@@ -149,7 +156,7 @@ module scc_addr_weight (
 
     scc_clock_gate u_cg_valid (
         .clk      (clk),
-        .enable   (~stall | ~rst_n),
+        .enable   (~stall | ~rst_n_q),
         .scan_en  (scan_en),
         .gated_clk(clk_valid)
     );
@@ -199,7 +206,7 @@ module scc_addr_weight (
     // VALID
 
     always_ff @(posedge clk_valid) begin
-        if (!rst_n) begin
+        if (!rst_n_q) begin
             out_valid4 <= 1'b0;
             valid5 <= 1'b0;
             valid6 <= 1'b0;

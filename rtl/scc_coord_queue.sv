@@ -16,6 +16,13 @@ module scc_coord_queue (
     // are held, and at a full queue a pop always meets the push.
     localparam int DEPTH = 2;
 
+    // LOCAL RESET
+    logic rst_n_q;      // rst_n one edge late, for this unit only
+
+    always_ff @(posedge clk) begin
+        rst_n_q <= rst_n;
+    end
+
     // CLOCK GATES
 
     logic                       write_index;
@@ -26,7 +33,7 @@ module scc_coord_queue (
 
     scc_clock_gate u_cg_pointer (
         .clk      (clk),
-        .enable   (push | pop | ~rst_n),
+        .enable   (push | pop | ~rst_n_q),
         .scan_en  (scan_en),
         .gated_clk(clk_pointer)
     );
@@ -43,7 +50,7 @@ module scc_coord_queue (
     // POINTERS
 
     always_ff @(posedge clk_pointer) begin
-        if (!rst_n) begin
+        if (!rst_n_q) begin
             write_index <= 1'b0;
             read_index <= 1'b0;
             count <= '0;
@@ -75,7 +82,7 @@ module scc_coord_queue (
     // CHECKS
 
     always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n_q) begin
             assert (!(stall && (push || pop)))
                 else $error("coordinate queue moved at a stalled edge");
             assert (!(push && !pop && count == $bits(count)'(DEPTH)))

@@ -15,6 +15,13 @@ module scc_crossbar #(
     output logic [3:0]       tag_x_node
 );
 
+    // LOCAL RESET
+    logic rst_n_q;      // rst_n one edge late, for this unit only
+
+    always_ff @(posedge clk) begin
+        rst_n_q <= rst_n;
+    end
+
     // CLOCK GATES
 
     logic clk_valid;
@@ -23,7 +30,7 @@ module scc_crossbar #(
 
     scc_clock_gate u_cg_valid (
         .clk      (clk),
-        .enable   (~stall | ~rst_n),
+        .enable   (~stall | ~rst_n_q),
         .scan_en  (scan_en),
         .gated_clk(clk_valid)
     );
@@ -47,7 +54,7 @@ module scc_crossbar #(
     // NODE TAG
 
     always_ff @(posedge clk_valid) begin
-        if (!rst_n) begin
+        if (!rst_n_q) begin
             tag_x_valid <= 1'b0;
         end else begin
             tag_x_valid <= tag_r_valid;

@@ -119,6 +119,16 @@ module scc_front_end #(
         return level[1:0];
     endfunction
 
+    // LOCAL RESET
+    // The stages take rst_n one edge late from a register of their own. The
+    // clu_ready register keeps the port reset, so no cluster is taken in the
+    // cycle after an edge that sampled rst_n low.
+    logic rst_n_q;
+
+    always_ff @(posedge clk) begin
+        rst_n_q <= rst_n;
+    end
+
     // CLOCK GATES
 
     logic       transfer;
@@ -133,7 +143,7 @@ module scc_front_end #(
 
     scc_clock_gate u_cg_valid (
         .clk      (clk),
-        .enable   (~stall | ~rst_n),
+        .enable   (~stall | ~rst_n_q),
         .scan_en  (scan_en),
         .gated_clk(clk_valid)
     );
@@ -177,9 +187,13 @@ module scc_front_end #(
         enable_core <= enable;
     end
 
-    // Cycles left until the next transfer may take place, counted at unstalled edges.
+    // Cycles left until the next transfer may take place, counted at unstalled
+    // edges. The count is taken as zero at an edge that resets it, so
+    // clu_ready rises at the first edge that samples rst_n high.
     always_comb begin
-        if (transfer) begin
+        if (!rst_n_q) begin
+            cooldown_next = '0;
+        end else if (transfer) begin
             cooldown_next = COUNT_WIDTH'(N - 1);
         end else if (!stall && cooldown != '0) begin
             cooldown_next = cooldown - 1'b1;
@@ -193,7 +207,7 @@ module scc_front_end #(
     end
 
     always_ff @(posedge clk_valid) begin
-        if (!rst_n) begin
+        if (!rst_n_q) begin
             cooldown <= '0;
             valid <= '0;
         end else begin

@@ -108,6 +108,13 @@ module scc_lane #(
         return level[1:0];
     endfunction
 
+    // LOCAL RESET
+    logic rst_n_q;      // rst_n one edge late, for this unit only
+
+    always_ff @(posedge clk) begin
+        rst_n_q <= rst_n;
+    end
+
     // CLOCK GATES
 
     logic [4:1] valid;      // stage valid, edges 8+n to 11+n
@@ -120,7 +127,7 @@ module scc_lane #(
 
     scc_clock_gate u_cg_valid (
         .clk      (clk),
-        .enable   (~stall | ~rst_n),
+        .enable   (~stall | ~rst_n_q),
         .scan_en  (scan_en),
         .gated_clk(clk_valid)
     );
@@ -166,7 +173,7 @@ module scc_lane #(
     logic [4:1] last;       // node cycle N-1: the sums are complete after this node
 
     always_ff @(posedge clk_valid) begin
-        if (!rst_n) begin
+        if (!rst_n_q) begin
             valid <= '0;
             sum_valid <= 1'b0;
         end else begin

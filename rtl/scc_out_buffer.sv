@@ -30,6 +30,20 @@ module scc_out_buffer (
     logic head_clk;
     logic tail_clk;
 
+    // LOCAL RESET
+    // The valid bits are cleared at every edge at which either rst_n or its
+    // copy one edge late is low. The first clears pt_valid at once, and the
+    // second drops the point that the rotation still pushes at the edge after
+    // a one-cycle reset.
+    logic rst_n_q;
+    logic clear;
+
+    always_ff @(posedge clk) begin
+        rst_n_q <= rst_n;
+    end
+
+    assign clear = ~rst_n | ~rst_n_q;
+
     // PUSH AND POP
     // A point is pushed only at an unstalled edge, because a stalled rotation
     // keeps presenting the same point.
@@ -49,13 +63,13 @@ module scc_out_buffer (
     // VALID BITS
     scc_clock_gate u_cg_valid (
         .clk      (clk),
-        .enable   (push | pop | ~rst_n),
+        .enable   (push | pop | clear),
         .scan_en  (scan_en),
         .gated_clk(valid_clk)
     );
 
     always_ff @(posedge valid_clk) begin
-        if (!rst_n) begin
+        if (clear) begin
             head_valid <= 1'b0;
             tail_valid <= 1'b0;
         end else begin
@@ -93,7 +107,7 @@ module scc_out_buffer (
 
     // OVERFLOW CHECK
     always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (!clear) begin
             assert (!(push && tail_valid && !pop));
         end
     end

@@ -49,6 +49,13 @@ module scc_read_seq #(
     logic tag_m_clk;
     logic tag_r_clk;
 
+    // LOCAL RESET
+    logic rst_n_q;      // rst_n one edge late, for this unit only
+
+    always_ff @(posedge clk) begin
+        rst_n_q <= rst_n;
+    end
+
     // NODE CYCLE
     assign advance      = address_valid & (node != NODE_BITS'(N - 1));
     assign address_load = start | advance;
@@ -93,13 +100,13 @@ module scc_read_seq #(
     // VALID BITS
     scc_clock_gate u_cg_valid (
         .clk      (clk),
-        .enable   (~stall | ~rst_n),
+        .enable   (~stall | ~rst_n_q),
         .scan_en  (scan_en),
         .gated_clk(valid_clk)
     );
 
     always_ff @(posedge valid_clk) begin
-        if (!rst_n) begin
+        if (!rst_n_q) begin
             address_valid <= 1'b0;
             read_enable   <= '0;
             tag_m_valid   <= 1'b0;

@@ -55,6 +55,13 @@ module scc_reduce #(
         return level[1:0];
     endfunction
 
+    // LOCAL RESET
+    logic rst_n_q;      // rst_n one edge late, for this unit only
+
+    always_ff @(posedge clk) begin
+        rst_n_q <= rst_n;
+    end
+
     // CLOCK GATES
 
     logic total_valid;
@@ -64,7 +71,7 @@ module scc_reduce #(
 
     scc_clock_gate u_cg_valid (
         .clk      (clk),
-        .enable   (~stall | ~rst_n),
+        .enable   (~stall | ~rst_n_q),
         .scan_en  (scan_en),
         .gated_clk(clk_valid)
     );
@@ -86,7 +93,7 @@ module scc_reduce #(
     // VALID
 
     always_ff @(posedge clk_valid) begin
-        if (!rst_n) begin
+        if (!rst_n_q) begin
             total_valid <= 1'b0;
             out_valid <= 1'b0;
         end else begin

@@ -101,6 +101,13 @@ module scc_rotate (
         return level[1:0];
     endfunction
 
+    // LOCAL RESET
+    logic rst_n_q;      // rst_n one edge late, for this unit only
+
+    always_ff @(posedge clk) begin
+        rst_n_q <= rst_n;
+    end
+
     // CLOCK GATES
 
     logic product_valid;
@@ -110,7 +117,7 @@ module scc_rotate (
 
     scc_clock_gate u_cg_valid (
         .clk      (clk),
-        .enable   (~stall | ~rst_n),
+        .enable   (~stall | ~rst_n_q),
         .scan_en  (scan_en),
         .gated_clk(clk_valid)
     );
@@ -132,7 +139,7 @@ module scc_rotate (
     // VALID
 
     always_ff @(posedge clk_valid) begin
-        if (!rst_n) begin
+        if (!rst_n_q) begin
             product_valid <= 1'b0;
             point_valid <= 1'b0;
         end else begin

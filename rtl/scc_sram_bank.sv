@@ -27,6 +27,13 @@ module scc_sram_bank (
     logic [8:0] addr0_pin;
     logic [3:0] mask_pin;
 
+    // LOCAL RESET
+    logic rst_n_q;      // rst_n one edge late, for this unit only
+
+    always_ff @(posedge clk) begin
+        rst_n_q <= rst_n;
+    end
+
     // REPLAY OF PORT 1
     // The macro latches its inputs at every edge, stalled or not. While the
     // stall register is set the pins repeat the read latched at the last edge,
@@ -36,7 +43,7 @@ module scc_sram_bank (
 
     always_ff @(posedge clk) begin
         replay_addr <= pin_addr;
-        if (!rst_n) begin
+        if (!rst_n_q) begin
             replay_read <= 1'b0;
         end else begin
             replay_read <= pin_read;

@@ -104,6 +104,13 @@ module scc_weight3d #(
         return level[1:0];
     endfunction
 
+    // LOCAL RESET
+    logic rst_n_q;      // rst_n one edge late, for this unit only
+
+    always_ff @(posedge clk) begin
+        rst_n_q <= rst_n;
+    end
+
     // CLOCK GATES
 
     logic valid_tag;
@@ -119,7 +126,7 @@ module scc_weight3d #(
 
     scc_clock_gate u_cg_valid (
         .clk      (clk),
-        .enable   (~stall | ~rst_n),
+        .enable   (~stall | ~rst_n_q),
         .scan_en  (scan_en),
         .gated_clk(clk_valid)
     );
@@ -162,7 +169,7 @@ module scc_weight3d #(
     // VALID
 
     always_ff @(posedge clk_valid) begin
-        if (!rst_n) begin
+        if (!rst_n_q) begin
             valid_tag <= 1'b0;
             valid_a <= 1'b0;
             valid_b <= 1'b0;

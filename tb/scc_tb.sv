@@ -1708,6 +1708,31 @@ module scc_tb;
     sink_mode = SINK_READY;
     cycles(150);
 
+    // The units take rst_n one edge late, so a one-cycle pulse is placed at
+    // every node cycle after a transfer, with the pipeline full and then with
+    // the output buffer full as well.
+    phase = "one-cycle rst_n at every node cycle";
+    gap_percent = 0;
+    for (int offset = 0; offset < 2 * NODE_CYCLES; offset++) begin
+      sink_mode = SINK_READY;
+      cycles(LATENCY + 2 * NODE_CYCLES);
+      do cycles(1); while (!edge_cluster_taken);
+      cycles(offset);
+      core_reset_pulse(1);
+    end
+
+    phase = "one-cycle rst_n with the output held";
+    for (int round = 0; round < 2 * NODE_CYCLES; round++) begin
+      sink_mode = SINK_READY;
+      cycles(LATENCY + 2 * NODE_CYCLES);
+      sink_mode = SINK_BLOCKED;
+      cycles(2 + $urandom % (LATENCY + 2 * NODE_CYCLES));
+      sink_mode = (round % 2) ? SINK_READY : SINK_BLOCKED;
+      core_reset_pulse(1);
+      sink_mode = SINK_READY;
+    end
+    cycles(150);
+
     phase = "rst_n in a grid load";
     for (int round = 0; round < 3; round++) begin
       random_traffic_settings();
