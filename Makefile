@@ -75,15 +75,15 @@ $(eval $(call stamp,macros,$(BUILD)/2_2_scan.odb flow/macros.tcl $(COMMON)))
 $(eval $(call stamp,pins,$(BUILD)/2_3_macros.odb flow/pins.tcl $(COMMON),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
 $(eval $(call stamp,tapcell,$(BUILD)/2_4_pins.odb flow/tapcell.tcl $(COMMON)))
 $(eval $(call stamp,pdn,$(BUILD)/2_5_tapcell.odb flow/pdn.tcl $(COMMON),$(SUPPLY_LAYER)))
-$(eval $(call stamp,place_global,$(BUILD)/2_6_pdn.odb flow/place_global.tcl $(COMMON),$(PLACE_DENSITY) $(THREADS)))
+$(eval $(call stamp,place_global,$(BUILD)/2_6_pdn.odb flow/place_global.tcl $(COMMON),$(PLACE_DENSITY) $(PLACE_TIMING_DRIVEN) $(THREADS)))
 $(eval $(call stamp,scan_chains,$(BUILD)/3_1_place_global.odb flow/scan_chains.tcl $(COMMON)))
 $(eval $(call stamp,check_place,$(BUILD)/3_2_scan_chains.odb flow/check_place.tcl $(COMMON) $(SHIFT_SDC)))
 $(eval $(call stamp,place,$(BUILD)/3_2_scan_chains.odb flow/place.tcl $(COMMON),$(THREADS)))
 $(eval $(call stamp,cts,$(BUILD)/3_place.odb flow/cts.tcl flow/reports.tcl $(COMMON),$(THREADS)))
-$(eval $(call stamp,route_global,$(BUILD)/4_cts.odb flow/route_global.tcl flow/reports.tcl $(COMMON),$(THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
-$(eval $(call stamp,route_detail,$(BUILD)/5_1_route_global.odb flow/route_detail.tcl $(COMMON),$(THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
-$(eval $(call stamp,antennas,$(BUILD)/5_2_route_detail.odb flow/antennas.tcl $(COMMON),$(THREADS) $(ANTENNA_ROUNDS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
-$(eval $(call stamp,eco_timing,$(BUILD)/5_3_antennas.odb flow/extract.tcl flow/eco_timing.tcl flow/reports.tcl $(COMMON),$(THREADS) $(ANTENNA_ROUNDS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(RCX_RULES_SLOW) $(RCX_RULES_FAST)))
+$(eval $(call stamp,route_global,$(BUILD)/4_cts.odb flow/route_global.tcl flow/reports.tcl $(COMMON),$(THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_MIN_ROUTING_LAYER)))
+$(eval $(call stamp,route_detail,$(BUILD)/5_1_route_global.odb flow/route_detail.tcl $(COMMON),$(THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_MIN_ROUTING_LAYER)))
+$(eval $(call stamp,antennas,$(BUILD)/5_2_route_detail.odb flow/antennas.tcl $(COMMON),$(THREADS) $(ANTENNA_ROUNDS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_MIN_ROUTING_LAYER)))
+$(eval $(call stamp,eco_timing,$(BUILD)/5_3_antennas.odb flow/extract.tcl flow/eco_timing.tcl flow/reports.tcl $(COMMON),$(THREADS) $(ANTENNA_ROUNDS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_MIN_ROUTING_LAYER) $(RCX_RULES_SLOW) $(RCX_RULES_FAST)))
 $(eval $(call stamp,finish,$(BUILD)/5_4_eco_timing.odb flow/finish.tcl flow/extract.tcl flow/report_final.tcl flow/reports.tcl $(COMMON),$(RCX_RULES_SLOW) $(RCX_RULES_FAST)))
 $(eval $(call stamp,gds,$(BUILD)/6_final.def flow/gds.py $(SRAM_LEF),$(TECH_LEF) $(CELL_LEF) $(CELL_GDS) $(SRAM_GDS) $(KLAYOUT_TECH)))
 
@@ -185,6 +185,7 @@ final_png: $(BUILD)/6_final.odb
 	openroad -python -no_splash scripts/layout_png.py $< $(BUILD)/final.png 800
 
 include scripts/own_checks.mk
+-include eco/eco.mk
 
 # SIGN-OFF
 # Builds the block to GDS, runs the whole sign-off with its record, then the

@@ -5,7 +5,7 @@ read_constraints
 set_dont_use $::env(DONT_USE_CELLS)
 set_thread_count $::env(THREADS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    -clock $::env(CLOCK_MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source $::env(FLOW_DIR)/reports.tcl
 
 # TIMING ECO ON THE ROUTED BLOCK
@@ -35,7 +35,7 @@ global_route -start_incremental
 # same reason. Timing is then repaired on the extracted parasitics.
 set_dont_use {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__buf_1}
 estimate_parasitics -placement
-repair_design -slew_margin 30 -cap_margin 30
+repair_design -slew_margin 30 -cap_margin 30 -max_wire_length 800
 read_spef -corner slow $::env(SLOW_SPEF)
 read_spef -corner fast $::env(FAST_SPEF)
 repair_timing -setup -repair_tns 100 -setup_margin 0.1

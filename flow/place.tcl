@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 # DESIGN REPAIR
 buffer_ports -buffer_cell sky130_fd_sc_hd__buf_4
 estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 800
 
 # LEGALIZATION
 # conb_1 and and2_0 beside some cells break npc.2 (their nitride poly cut
@@ -23,7 +23,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 800
 detailed_placement
 optimize_mirroring
 check_placement

@@ -223,7 +223,11 @@ foreach net [$block getNets] {
 puts "buffered $mouths nets at channel mouths"
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+# Integration builds skip the timing-driven passes, whose two virtual repairs
+# take most of this stage, because their checks judge the floorplan and the
+# constraints, not the timing.
+set timing_driven [expr {$::env(PLACE_TIMING_DRIVEN) ? "-timing_driven" : ""}]
+global_placement {*}$timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 global_connect
 
 # The read data registers and the mouth buffers may move again in detailed

@@ -6,7 +6,7 @@ read_constraints
 # DETAILED ROUTE
 set_thread_count $::env(THREADS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    -clock $::env(CLOCK_MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route -output_drc $::env(REPORT_DIR)/route_detail_drc.rpt -verbose 1
 global_connect
 

@@ -6,23 +6,14 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # LAYERS
 # Lower layers carry the cell pins and rails, so they are derated most, which
-# eases detailed routing at little cost in overflow.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# eases detailed routing at little cost in overflow. Clock nets run on met3
+# and met4, whose resistance at the slow corner is an eighth of met1's and
+# met2's.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.15
 set_global_routing_layer_adjustment met4 0.15
-
-# CLOCK NETS
-# The tree builder gives clock nets double spacing. The global router then
-# drops it one net at a time, each time starting its overflow iterations
-# again, so the rule is taken off here.
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-    }
-}
 
 # GLOBAL ROUTE
 global_route -congestion_iterations 50 -congestion_report_file $::env(REPORT_DIR)/route_global_congestion.rpt \
@@ -33,7 +24,7 @@ global_route -congestion_iterations 50 -congestion_report_file $::env(REPORT_DIR
 # routed incrementally, and setup is repaired once more on the new routes.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 800
 repair_timing -setup -repair_tns 100 -setup_margin 0.1
 repair_timing -hold -hold_margin 0.08 -setup_margin 0.0
 set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1

@@ -33,10 +33,12 @@ export CORE_AREA = 10.12 10.88 2030.90 3040.96
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
+export PLACE_TIMING_DRIVEN ?= 1
 
 # ROUTING
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
+export CLOCK_MIN_ROUTING_LAYER = met3
 export SUPPLY_LAYER = met5
 # Each round of antenna repair puts diodes on the nets that still break
 # the rule and routes them again, about 10 minutes at eight threads.

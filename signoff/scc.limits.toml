@@ -115,3 +115,18 @@ min = 10.02
 [[goal]]
 figure = "bench_latency_cycles"
 max = 24
+
+# OUTLINE
+# Fixed at RTL freeze: cells and macros fill 46% of the core, and the core is
+# 1.5 times as tall as wide (die 2041.155 um by 3051.730 um).
+
+[[goal]]
+figure = "die_area_um2"
+min = 6229000
+max = 6229100
+
+[[goal]]
+figure = "core_height_over_width"
+value = "core_height_um / core_width_um"
+min = 1.49
+max = 1.51

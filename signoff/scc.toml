@@ -9,8 +9,11 @@ odb = "build/scc/6_final.odb"
 gds = "build/scc/6_final.gds"
 
 # MACROS
+# The kit's LEF has no antenna figures, so the flow writes a copy with a gate
+# area on every input pin (see the Makefile), and sign-off reads that copy.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/scc/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 # SRAM PIN SLEW
 # The address and mask pins of the SRAM's Liberty view allow 0.04 ns, which

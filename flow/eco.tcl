@@ -1,0 +1,550 @@
+source $::env(FLOW_DIR)/load.tcl
+load_checkpoint $::env(IN_DB)
+set_thread_count $::env(THREADS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set started [clock seconds]
+interp recursionlimit {} 100000
+
+# FUNCTIONAL ECO
+# The ECO netlist is synthesised from the patched RTL by the base flow's
+# script. Its nets are compared by structure with the netlist that the base
+# database was built from: a net is numbered by its cell and the numbers of
+# its inputs, down to registers, ports and the cells that the RTL places by
+# name. Every ECO net with a number that the base netlist also has is taken
+# from the database, and only the gates in front of them are copied.
+
+# NETLISTS
+proc is_auto {name} {
+    return [regexp {^_\d+_$} $name]
+}
+
+proc database_name {name} {
+    if {[string index $name 0] ne "\\"} { return $name }
+    return [string map {[ \\[ ] \\]} [string range $name 1 end]]
+}
+
+proc output_pins {cell} {
+    if {![info exists ::outputs($cell)]} {
+        set master [$::db findMaster $cell]
+        if {$master eq "NULL"} { error "cell $cell is not in the libraries" }
+        set ::outputs($cell) {}
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getIoType] eq "OUTPUT"} { lappend ::outputs($cell) [$mterm getName] }
+        }
+    }
+    return $::outputs($cell)
+}
+
+proc read_netlist {tag path} {
+    upvar #0 ${tag}_master master ${tag}_inputs inputs ${tag}_driver driver ${tag}_ports ports ${tag}_order order
+    set file [open $path]
+    set text [read $file]
+    close $file
+    set ports(input) {}
+    set ports(output) {}
+    set order {}
+    foreach statement [split $text ";"] {
+        set statement [string trim $statement]
+        if {[regexp {^(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+)$} $statement -> direction high low name]} {
+            if {$high eq ""} {
+                lappend ports($direction) $name
+            } else {
+                for {set bit $low} {$bit <= $high} {incr bit} { lappend ports($direction) "$name\[$bit\]" }
+            }
+            continue
+        }
+        if {![regexp {^(sky130\w+)\s+(\S+)\s*\((.*)\)$} $statement -> cell name body]} continue
+        set master($name) $cell
+        lappend order $name
+        set outputs [output_pins $cell]
+        set connections {}
+        foreach {- pin net} [regexp -all -inline {\.(\w+)\(\s*(\S*?)\s*\)} $body] {
+            if {$net eq ""} continue
+            if {$pin in $outputs} {
+                set driver($net) [list $name $pin]
+            } else {
+                lappend connections $pin $net
+            }
+        }
+        set inputs($name) [lsort -stride 2 -index 0 $connections]
+    }
+}
+
+proc number {key} {
+    if {![info exists ::numbers($key)]} { set ::numbers($key) [incr ::next_number] }
+    return $::numbers($key)
+}
+
+# Registers that synthesis left unnamed are told apart by their cell, their
+# clock and their order in the netlist.
+proc name_flops {tag} {
+    upvar #0 ${tag}_master master ${tag}_inputs inputs ${tag}_order order ${tag}_flop flop
+    foreach inst $order {
+        if {![is_auto $inst] || ![dict exists $inputs($inst) CLK]} continue
+        set key [list flop $master($inst) [signature $tag [dict get $inputs($inst) CLK]]]
+        set flop($inst) [list {*}$key [incr count($key)]]
+    }
+}
+
+proc signature {tag net} {
+    upvar #0 ${tag}_signature known
+    if {[info exists known($net)]} { return $known($net) }
+    upvar #0 ${tag}_driver driver ${tag}_master master ${tag}_inputs inputs ${tag}_flop flop
+    if {![info exists driver($net)]} {
+        set key [list port $net]
+    } else {
+        lassign $driver($net) inst pin
+        if {[info exists flop($inst)]} {
+            set key [list {*}$flop($inst) $pin]
+        } elseif {![is_auto $inst]} {
+            set key [list cell $inst $pin]
+        } else {
+            set key [list $master($inst) $pin]
+            foreach {input input_net} $inputs($inst) {
+                lappend key $input [signature $tag $input_net]
+            }
+        }
+    }
+    set known($net) [number $key]
+}
+
+set next_number 0
+read_netlist base $::env(BASE_NETLIST)
+read_netlist eco $::env(ECO_NETLIST)
+array set base_flop {}
+array set eco_flop {}
+name_flops base
+name_flops eco
+foreach net [array names base_driver] {
+    lappend base_by_signature([signature base $net]) $net
+}
+foreach net $base_ports(input) {
+    lappend base_by_signature([signature base $net]) $net
+}
+puts "eco: [array size base_master] cells in the base netlist, [array size eco_master] in the ECO netlist"
+
+# CHANGED INPUTS
+# Inputs of registers, clock gates, macros and placed pin drivers, and the
+# output ports, whose net differs by structure from the base netlist's. New
+# registers are made below, where their outputs are read.
+set changed {}
+foreach inst $eco_order {
+    if {[is_auto $inst] && ![info exists eco_flop($inst)]} continue
+    if {[info exists eco_flop($inst)]} {
+        set base_inst ""
+        foreach {other key} [array get base_flop] {
+            if {$key eq $eco_flop($inst)} { set base_inst $other }
+        }
+    } else {
+        set base_inst $inst
+    }
+    if {$base_inst eq "" || ![info exists base_inputs($base_inst)]} continue
+    foreach {pin net} $eco_inputs($inst) {
+        set before [expr {[dict exists $base_inputs($base_inst) $pin]
+            ? [signature base [dict get $base_inputs($base_inst) $pin]] : ""}]
+        if {[signature eco $net] ne $before} {
+            lappend changed [list $base_inst $pin $net]
+        }
+    }
+}
+foreach port $eco_ports(output) {
+    if {[signature eco $port] ne [signature base $port]} {
+        error "output port $port changes in the ECO, which keeps its ports"
+    }
+}
+if {![llength $changed]} { error "the ECO netlist equals the base netlist" }
+
+# The router keeps the routes of the base from here on, and the fill is put
+# back at the end.
+set before [dict create]
+foreach inst [$block getInsts] {
+    if {[string match *__fill_* [[$inst getMaster] getName]]} continue
+    dict set before [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+}
+remove_fillers
+global_route -start_incremental
+
+# DATABASE NETS
+# A base net is found in the database by its driver, whose name the flow
+# keeps through sizing and buffering. A gate that repair took out is copied.
+proc database_net {base_net} {
+    if {![info exists ::base_driver($base_net)]} {
+        set bterm [$::block findBTerm [database_name $base_net]]
+        return [expr {$bterm eq "NULL" ? "" : [$bterm getNet]}]
+    }
+    lassign $::base_driver($base_net) inst pin
+    set found [$::block findInst [database_name $inst]]
+    if {$found eq "NULL"} { return "" }
+    set iterm [$found findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return "" }
+    return [$iterm getNet]
+}
+
+# NEW GATES
+# realize returns {old NET} for a net that the database has, or {new NET}.
+# ECO buffers are left out: the nets are short, and the base keeps its own.
+# A register that only the ECO netlist has is made under its own name, since
+# equivalence pairs registers by name.
+set added 0
+set new_cells {}
+set old_pins {}
+proc realize {net} {
+    if {[info exists ::realized($net)]} { return $::realized($net) }
+    set signature [signature eco $net]
+    if {[info exists ::base_by_signature($signature)]} {
+        foreach base_net $::base_by_signature($signature) {
+            set found [database_net $base_net]
+            if {$found ne ""} { return [set ::realized($net) [list old $found]] }
+        }
+    }
+    if {![info exists ::eco_driver($net)]} { error "ECO net $net has no driver and no match in the database" }
+    lassign $::eco_driver($net) inst pin
+    if {(![is_auto $inst] && [info exists ::base_master($inst)]) || [info exists ::eco_flop($inst)]} {
+        error "ECO cell $inst is not in the database"
+    }
+    set cell $::eco_master($inst)
+    if {[regexp {__(buf|clkbuf)_\d+$} $cell]} {
+        return [set ::realized($net) [realize [dict get $::eco_inputs($inst) A]]]
+    }
+    if {![info exists ::created($inst)]} {
+        incr ::added
+        set name [expr {[is_auto $inst] ? "eco_$::added" : [database_name $inst]}]
+        set ::created($inst) [odb::dbInst_create $::block [$::db findMaster $cell] $name]
+        lappend ::new_cells $::created($inst)
+        set fresh 1
+    }
+    set output [odb::dbNet_create $::block eco_net_${::added}_$pin]
+    [$::created($inst) findITerm $pin] connect $output
+    set ::realized($net) [list new $output]
+    if {[info exists fresh]} {
+        foreach {input input_net} $::eco_inputs($inst) {
+            set source [realize $input_net]
+            set iterm [$::created($inst) findITerm $input]
+            if {[lindex $source 0] eq "new"} {
+                $iterm connect [lindex $source 1]
+            } else {
+                lappend ::old_pins [list $iterm [lindex $source 1]]
+            }
+        }
+    }
+    return $::realized($net)
+}
+
+# SINKS
+# A register's own hold or repair buffer stays in front of it: the new logic
+# drives the start of a chain of single-load buffers.
+proc is_buffer {inst} {
+    return [regexp {__(buf|clkbuf|dlygate4sd\d|dlymetal6s\d|clkdlybuf4s\d+)_\d+$} [[$inst getMaster] getName]]
+}
+
+proc signal_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && ![string match *__diode_* [[[$iterm getInst] getMaster] getName]]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} { return $iterm }
+    }
+    return ""
+}
+
+set lost {}
+set sinks {}
+set report [open $::env(REPORT_DIR)/eco.txt w]
+foreach entry $changed {
+    lassign $entry inst pin net
+    set iterm [[$block findInst [database_name $inst]] findITerm $pin]
+    while {[$iterm getNet] ne "NULL"} {
+        set driver [driver_of [$iterm getNet]]
+        if {$driver eq "" || ![is_buffer [$driver getInst]] || [[$iterm getNet] isDoNotTouch]
+            || [llength [signal_loads [$iterm getNet]]] != 1 || [llength [[$iterm getNet] getBTerms]]} break
+        set iterm [[$driver getInst] findITerm A]
+    }
+    set source [realize $net]
+    if {[$iterm getNet] ne "NULL"} {
+        lappend lost [$iterm getNet]
+        $iterm disconnect
+    }
+    if {[lindex $source 0] eq "new"} {
+        $iterm connect [lindex $source 1]
+    } else {
+        lappend old_pins [list $iterm [lindex $source 1]]
+    }
+    puts $report [format "input     %-50s %s" [database_name $inst]/$pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    lappend sinks [$iterm getInst]
+}
+puts "eco: [llength $changed] inputs change, $added gates copied from the ECO netlist"
+
+# COPIES OF OLD NETS
+# An old net and the nets behind its buffers carry the same value. Each new
+# load is joined to the copy whose driver is nearest, so that no new wire
+# runs back to a distant driver or to an input port.
+proc location_of {net} {
+    set driver [driver_of $net]
+    if {$driver ne ""} {
+        return [[$driver getInst] getLocation]
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        return [list [$box xMin] [$box yMin]]
+    }
+    return ""
+}
+
+proc copies_of {net} {
+    if {[info exists ::copies($net)]} { return $::copies($net) }
+    set found {}
+    set pending [list $net]
+    while {[llength $pending] && [llength $found] < 2000} {
+        set pending [lassign $pending next]
+        if {![$next isDoNotTouch] && ![llength [$next getBTerms]] && [location_of $next] ne ""} {
+            lappend found [list $next {*}[location_of $next]]
+        }
+        foreach iterm [signal_loads $next] {
+            set inst [$iterm getInst]
+            if {![is_buffer $inst]} continue
+            set output [[$inst findITerm X] getNet]
+            if {$output ne "NULL"} { lappend pending $output }
+        }
+    }
+    if {![llength $found]} { lappend found [list $net {*}[location_of $net]] }
+    set ::copies($net) $found
+}
+
+# A clock pin is joined to the leaf of the tree that clocks the nearest
+# register, and a new register is placed beside that register.
+proc candidates {net clocked} {
+    if {[info exists ::candidates($net,$clocked)]} { return $::candidates($net,$clocked) }
+    set found {}
+    foreach copy [copies_of $net] {
+        if {!$clocked} {
+            lappend found $copy
+            continue
+        }
+        foreach iterm [signal_loads [lindex $copy 0]] {
+            if {[[$iterm getMTerm] getName] eq "CLK"} {
+                lappend found [list [lindex $copy 0] {*}[[$iterm getInst] getLocation]]
+            }
+        }
+    }
+    if {![llength $found]} { error "[$net getName] clocks no register" }
+    set ::candidates($net,$clocked) $found
+}
+
+proc nearest_copy {net x y clocked} {
+    set best ""
+    foreach candidate [candidates $net $clocked] {
+        lassign $candidate copy cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$best eq "" || $distance < [lindex $best 1]} {
+            set best [list $copy $distance $cx $cy]
+        }
+    }
+    return $best
+}
+
+# PLACEMENT
+# The new gates start at the mean place of the changed registers and move to
+# the mean of what they connect to. Only they are legalised: every other cell
+# is locked around detailed placement.
+set anchor_x 0
+set anchor_y 0
+foreach inst $sinks {
+    lassign [$inst getLocation] x y
+    set anchor_x [expr {$anchor_x + $x / [llength $sinks]}]
+    set anchor_y [expr {$anchor_y + $y / [llength $sinks]}]
+}
+foreach inst $new_cells {
+    set position($inst) [list $anchor_x $anchor_y]
+}
+foreach entry $old_pins {
+    lassign $entry iterm net
+    lappend attached([$iterm getInst]) [expr {[[$iterm getMTerm] getName] eq "CLK"}] $net
+}
+for {set round 0} {$round < 20} {incr round} {
+    foreach inst $new_cells {
+        lassign $position($inst) x y
+        set points {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {$neighbour eq $inst} continue
+                lappend points [expr {[info exists position($neighbour)] ? $position($neighbour) : [$neighbour getLocation]}]
+            }
+        }
+        set clock ""
+        if {[info exists attached($inst)]} {
+            foreach {clocked net} $attached($inst) {
+                if {$clocked} {
+                    set clock $net
+                    continue
+                }
+                lappend points [lrange [nearest_copy $net $x $y 0] 2 3]
+            }
+        }
+        if {![llength $points]} continue
+        set sum_x 0
+        set sum_y 0
+        foreach point $points {
+            set sum_x [expr {$sum_x + [lindex $point 0]}]
+            set sum_y [expr {$sum_y + [lindex $point 1]}]
+        }
+        set position($inst) [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+        if {$clock ne ""} {
+            set position($inst) [lrange [nearest_copy $clock {*}$position($inst) 1] 2 3]
+        }
+    }
+}
+
+foreach inst $new_cells {
+    $inst setLocation {*}$position($inst)
+    $inst setPlacementStatus PLACED
+}
+global_connect
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![info exists position($inst)]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Each old net is joined where the legal place of its new load is.
+set touched [dict create]
+foreach entry $old_pins {
+    lassign $entry iterm net
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    lassign [nearest_copy $net $x $y [expr {[[$iterm getMTerm] getName] eq "CLK"}]] copy distance
+    $iterm connect $copy
+    dict set touched [$copy getName] $copy
+    puts $report [format "old net   %-50s %-40s %8.1f um" [$copy getName] "[$inst getName]/[[$iterm getMTerm] getName]" \
+        [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# DEAD LOGIC
+# Old gates whose outputs no longer reach a load are removed, with the
+# antenna diodes of their nets, back to the first gate that still has one.
+set removed 0
+set pending [lmap net $lost {$net getName}]
+while {[llength $pending]} {
+    set pending [lassign $pending name]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    if {[llength [signal_loads $net]] || [llength [$net getBTerms]]} {
+        dict set touched [$net getName] $net
+        continue
+    }
+    set driver [driver_of $net]
+    if {$driver ne ""} {
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$inst isDoNotTouch] || [$master findMTerm CLK] ne "NULL"
+            || [$master findMTerm GATE] ne "NULL"} {
+            dict set touched [$net getName] $net
+            continue
+        }
+        set outputs_dead 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net
+                && [llength [signal_loads [$iterm getNet]]]} {
+                set outputs_dead 0
+            }
+        }
+        if {!$outputs_dead} {
+            dict set touched [$net getName] $net
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set input [$iterm getNet]
+            if {[$iterm getIoType] eq "INPUT" && $input ne "NULL" && [$input getSigType] eq "SIGNAL"} {
+                lappend pending [$input getName]
+            }
+        }
+        puts $report [format "removed   %-50s %s" [$inst getName] [$master getName]]
+        odb::dbInst_destroy $inst
+        incr removed
+    }
+    foreach iterm [$net getITerms] {
+        puts $report [format "removed   %-50s %s" [[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName]]
+        odb::dbInst_destroy [$iterm getInst]
+        incr removed
+    }
+    dict unset touched [$net getName]
+    odb::dbNet_destroy $net
+}
+
+# ROUTING
+# The new nets, the old nets with new loads and those that lost one are
+# routed again, and nothing else.
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] $net }
+    }
+}
+foreach {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/eco_congestion.rpt
+detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -verbose 1
+global_connect
+
+# ANTENNAS
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
+for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
+    set antennas [check_antennas]
+    puts "eco: antenna round $round, $antennas nets over the antenna ratio"
+    if {$antennas == 0} break
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+    detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -verbose 1
+    global_connect
+}
+set antennas [check_antennas -report_file $::env(REPORT_DIR)/eco_antennas.rpt]
+
+# FILL
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement
+
+# FIGURES
+set cells_added 0
+set cells_moved 0
+foreach inst [$block getInsts] {
+    if {[string match *__fill_* [[$inst getMaster] getName]]} continue
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        incr cells_added
+    } elseif {[dict get $before $name] ne [list [$inst getLocation] [$inst getOrient]]} {
+        incr cells_moved
+    }
+}
+set summary [format "cells_added %d cells_removed %d cells_moved %d nets_rerouted %d antennas %d minutes %.1f" \
+    $cells_added $removed $cells_moved [dict size $touched] $antennas [expr {([clock seconds] - $started) / 60.0}]]
+puts $report $summary
+close $report
+puts "eco: $summary"
+
+# VIEWS
+write_db $::env(OUT_DB)
+write_def $::env(FINAL_DEF)
+write_verilog $::env(FINAL_NETLIST)
+write_verilog -include_pwr_gnd $::env(FINAL_POWER_NETLIST)
