@@ -25,7 +25,7 @@ step() {
 signoff run signoff/scc.toml --only lock,design,bench,coverage,mutants -j 4 \
     --out build/signoff/ci_function > build/ci/function.log 2>&1 &
 function_job=$!
-step flow make check_place THREADS="$threads"
+step flow make check_place THREADS="$threads" PLACE_TIMING_DRIVEN=0
 if wait $function_job; then
     echo "PASS  function"
     passed=$((passed + 1))

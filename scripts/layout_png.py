@@ -14,6 +14,9 @@ MACRO_EDGE = (190, 190, 200)
 READ_EDGE = (230, 70, 70)
 PIN_CELLS = (250, 240, 90)
 PIN = (240, 240, 240)
+ROUTE = (210, 210, 220)
+ROUTE_ALPHA = 0.35
+FILLERS = ("tapvpwrvgnd", "__fill_", "__decap_", "__fakediode_")
 
 
 def write_png(path, image):
@@ -64,7 +67,7 @@ def main():
         if master.isBlock():
             macros.append(inst)
             continue
-        if not inst.isPlaced() or "tapvpwrvgnd" in master.getName():
+        if not inst.isPlaced() or any(kind in master.getName() for kind in FILLERS):
             continue
         if inst.getPlacementStatus() == "FIRM":
             fixed.append(inst)
@@ -77,6 +80,26 @@ def main():
     share = numpy.where(logic + flops > 0, flops / numpy.maximum(logic + flops, 1e-9), 0.0)
     colour = (1 - share)[:, :, None] * numpy.array(LOGIC) + share[:, :, None] * numpy.array(FLOPS)
     image = image * (1 - total[:, :, None]) + colour * total[:, :, None]
+
+    # SIGNAL ROUTING
+    # Drawn faintly over the cells, without the supply straps and fill.
+    routes = numpy.zeros((height, width), dtype=numpy.float32)
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    for net in block.getNets():
+        if net.getSigType() not in ("SIGNAL", "CLOCK") or net.getWire() is None:
+            continue
+        paths = odb.dbWirePathItr()
+        paths.begin(net.getWire())
+        while paths.getNextPath(path):
+            while paths.getNextShape(shape):
+                if shape.shape.isVia():
+                    continue
+                x0, x1, y0, y1 = pixels(shape.shape.getBox())
+                box = shape.shape.getBox()
+                routes[y0:y1, x0:x1] += min(box.dx(), box.dy()) * scale
+    route_cover = numpy.clip(routes, 0.0, 1.0)[:, :, None] * ROUTE_ALPHA
+    image = image * (1 - route_cover) + numpy.array(ROUTE) * route_cover
 
     # SRAMS
     # The read port (dout1) lies on the top edge in R0 and MY.

@@ -60,6 +60,10 @@ set corners {slow fast}
 # uncertainty that the budgets already carry. SKEW_LIMIT_NS overrides it.
 set skew_limit [expr {[setting SKEW_LIMIT_NS 0.37] * 1e-9}]
 
+# Clock trees, as derived in the specification (Clock trees), in ns.
+set tree_insertion {slow 5.5 fast 2.2}
+set tree_skew {slow 0.7 fast 0.3}
+
 set interfaces {
     clu_*   {clk        {clu_valid clu_data[*] clu_ready}}
     pt_*    {clk        {pt_ready pt_valid pt_data[*]}}
@@ -175,17 +179,24 @@ proc run_targets {} {
         }
     }
     set parasitics placement
-    if {$routed} {
+    set spef_base [file rootname $::database]
+    if {[file exists ${spef_base}_slow.spef] && [file exists ${spef_base}_fast.spef]} {
+        read_spef -corner slow ${spef_base}_slow.spef
+        read_spef -corner fast ${spef_base}_fast.spef
+        set parasitics "extracted ([file tail $spef_base]_slow.spef, [file tail $spef_base]_fast.spef)"
+    } elseif {$routed} {
         if {[catch {estimate_parasitics -global_routing} message]} {
             note "estimate_parasitics -global_routing refused ($message)"
             estimate_parasitics -placement
+            set parasitics "estimate_parasitics -placement"
         } else {
-            set parasitics global_routing
+            set parasitics "estimate_parasitics -global_routing"
         }
     } else {
         estimate_parasitics -placement
+        set parasitics "estimate_parasitics -placement"
     }
-    note "parasitics from estimate_parasitics -$parasitics"
+    note "parasitics: $parasitics"
 
     # PORT REGISTERS
     # The arrivals are read from the timing graph, so it is brought up to
@@ -211,8 +222,40 @@ proc run_targets {} {
         report_interface $name $clock $clock_pins
     }
 
+    # CLOCK TREES
+    foreach clock {clk s_axi_aclk} {
+        report_tree $clock
+    }
+
     # MONITOR STAGES
     check_monitor $block
+}
+
+# Insertion delay and spread over every register and SRAM clock pin.
+proc report_tree {clock} {
+    set arrivals {}
+    set pins [all_registers -clock $clock -clock_pins]
+    foreach pin $pins {
+        set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $found $clock]} { error "no $clock arrival at [get_full_name $pin]" }
+        dict for {corner time} [dict get $found $clock] { dict lappend arrivals $corner $time }
+    }
+    foreach corner $::corners {
+        if {![dict exists $arrivals $corner]} { error "no $clock arrival at corner $corner" }
+        set values [dict get $arrivals $corner]
+        set low [tcl::mathfunc::min {*}$values]
+        set high [tcl::mathfunc::max {*}$values]
+        if {$::ideal} {
+            row "$clock tree insertion delay, $corner" "ideal clocks" "[ns $high] ns" ideal
+            continue
+        }
+        set insertion [dict get $::tree_insertion $corner]
+        set skew [dict get $::tree_skew $corner]
+        row "$clock tree insertion delay, $corner" "<= [format %.2f $insertion] ns" \
+            "[ns $low] to [ns $high] ns ([llength $values] pins)" [expr {$high <= $insertion * 1e-9}]
+        row "$clock tree skew, $corner" "<= [format %.2f $skew] ns" "[ns [expr {$high - $low}]] ns" \
+            [expr {$high - $low <= $skew * 1e-9}]
+    }
 }
 
 # The clock pin of the scan flop that owns pin, or nothing.
