@@ -416,6 +416,8 @@ Where two requests meet on one address or resource, the outcome is:
        (``awready`` stays low for the grid window). A grid write whose B has
        not been sent answers SLVERR, and its node holds the old or the new
        word. Register writes and reads go on. ``STATUS.CORE_RESET`` reads 1.
+       A read of ``STATUS.BUSY`` taken at the third ``clk`` edge after the
+       first low sample or later returns 0.
    * - ``s_axi_aresetn`` low
      - No AXI ready or valid is raised, a pending B or R is dropped, ``CTRL``
        clears (so ``clu_ready`` falls and the points in flight complete with
@@ -431,3 +433,66 @@ Where two requests meet on one address or resource, the outcome is:
      - ``awready``, ``wready`` and ``arready`` can rise at the first
        ``s_axi_aclk`` edge that samples ``s_axi_aresetn`` high, so the first
        transfer can take place at the edge after it.
+
+ECO revision
+------------
+
+The block is delivered in two revisions. The ECO revision differs from the
+base revision only in when a grid write stalls the corrector (specification,
+*ECO revision*). Ports, word formats, arithmetic and AXI behaviour are the
+same, and every row of *Ordering and resets* holds for both revisions except
+the grid-write rows, which read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Case
+     - Base revision
+     - ECO revision
+   * - Grid write to a node while a point that uses it is in flight
+     - The point uses the old or the new word of that node (the order is
+       free). Nodes not written are read unchanged.
+     - The same. A write that meets the point's read of that node at the
+       macro gives the new word, so the point never sees undefined data.
+   * - Grid write while ``CTRL.LOAD`` is clear
+     - The corrector stalls for two cycles at every grid write, then goes
+       on. No point is lost, repeated or changed except as in the row above.
+     - The corrector stalls for one cycle when the macro takes the write
+       together with a read of the same node, and does not stall otherwise.
+       No point is lost, repeated or changed except as in the row above.
+   * - ``CTRL.LOAD`` set during traffic
+     - The corrector stalls, with its points in flight held, until ``LOAD``
+       clears and the last grid write has completed.
+     - The same.
+
+Software that needs a defined result sets ``CTRL.LOAD`` or clears
+``CTRL.ENABLE`` and waits for ``STATUS.BUSY`` to clear, in both revisions.
+
+The register map is the same in both revisions:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 35 35
+
+   * - Offset
+     - Name
+     - Base revision
+     - ECO revision
+   * - 0x0000
+     - ``ID``
+     - 0x5CC0_0108 (revision 0x01)
+     - 0x5CC0_0108 (revision 0x01)
+   * - 0x0004 to 0x7FFC
+     - all others
+     - as in *Register map*
+     - as in *Register map*
+
+The revision field is not changed, because software has nothing to do
+differently. The results, their order and every register read the same in
+both revisions, and only the number of stalled cycles during grid writes
+differs, which software neither sees nor controls. A new revision value would
+also change the read multiplexer of ``scc_axi_regs`` in the AXI register file
+at the south edge, logic beyond the compare beside the macros to which the
+ECO is confined, and the base testbench checks ``ID`` in every run. Which
+revision a chip carries is known from its build.

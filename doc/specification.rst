@@ -206,6 +206,15 @@ The address pins (``addr0``, ``addr1``, ``wmask0``) carry a 0.04 ns transition
 limit in the macro's Liberty. The wrapper ends each of these nets in a
 sky130_fd_sc_hd__inv_16 placed at the pin, driven by the inverted address.
 
+The macro's LEF gives its pins no antenna figures, so a net whose only gates
+are SRAM pins would pass any antenna check. The flow writes a copy of the LEF
+at build time with ``ANTENNAGATEAREA 0.06`` (um2) on each of the 59 input
+pins, and the router, the antenna repair and sign-off read that copy. Each
+data and address input of the macro drives one input flop, whose D reaches an
+nfet of 1 um by 0.15 um and a pfet of 3 um by 0.15 um (0.6 um2 in the macro's
+SPICE netlist), so the copy claims a tenth of the real gate area and the
+check is stricter than the layout needs.
+
 Stall and replay
 ----------------
 
@@ -224,6 +233,12 @@ these holds:
 - a grid write has been taken by the core and its SRAM write edge is not yet
   one edge behind,
 - the output buffer will hold two points after this edge.
+
+The stall register takes ``rst_n`` from the port, not a unit's registered
+copy. Its input is therefore cleared one edge before every edge at which the
+units are reset from ``rst_n_q``, so the stall is clear at each of those edges,
+and ``CTRL.LOAD`` still keeps ``clu_ready`` low in the first cycle after a
+reset.
 
 A point is pushed into the output buffer only at an unstalled edge, so a
 stalled rotation never presents a point twice. ``clu_ready`` is a register
@@ -293,10 +308,10 @@ Both resets are synchronous and active low. Most registers sit behind
 sky130_fd_sc_hd__sdlclkp clock gates, whose test enable is tied to ``scan_en``
 so a shift clocks every flop. A synchronous reset reaches a register only
 through its clock, so the enable of every gate whose registers have a reset is
-forced on while that domain's reset is low. The gates of registers without a
-reset are not forced: the constant registers would otherwise take the write
-data bus during an AXI reset, and the pipeline's data registers need no reset
-because their valid bits have one.
+forced on while the reset that those registers see is low. The gates of
+registers without a reset are not forced: the constant registers would
+otherwise take the write data bus during an AXI reset, and the pipeline's data
+registers need no reset because their valid bits have one.
 
 Full scan uses eight chains. Chains 0 to 6 hold ``clk`` flops and chain 7
 holds ``s_axi_aclk`` flops, so no chain mixes clocks. The chains are stitched
@@ -305,20 +320,324 @@ by placement in the flow, and the RTL ties ``scan_out`` low.
 The monitor stages have no reset and no gate. The constant registers have no
 reset, so an AXI reset never changes a point in flight.
 
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+Each unit instance of the core registers ``rst_n`` in a flop of its own
+(``rst_n_q``) and resets its registers from that copy, one edge after the
+port. There are 25 copies: the front end, the address and weight unit, the
+read schedule, each of the eight banks, the crossbar, the node weights, each
+of the eight lanes, the coordinate queue, the reduce unit, the rotation and
+the output buffer. Synthesis keeps every instance a module of its own until
+after mapping, so the copies are not merged, and each is placed near the
+registers it resets. The port therefore drives only these flops and the
+port-side registers below, and every internal reset net has a whole cycle.
+
+The registers that define the port behaviour keep the port reset:
+
+- ``clu_ready`` is cleared while ``rst_n`` is low. The front end counts its
+  cooldown as zero at an edge where its ``rst_n_q`` is low, so ``clu_ready``
+  still rises at the first edge that samples ``rst_n`` high.
+- The valid bits of the output buffer are cleared while ``rst_n`` or the
+  buffer's ``rst_n_q`` is low. The port reset clears ``pt_valid`` at the first
+  low edge, and the copy drops the point that the rotation can still push at
+  the edge after a one-cycle reset.
+- The stall register takes ``rst_n`` (see *Stall and replay*).
+- The core side of the grid write path (the ``core_reset`` stretch, the
+  acknowledge toggle and the request take) takes ``rst_n`` as before, so the
+  rules of *Grid write path* hold unchanged.
+
+At the first edge that samples ``rst_n`` low the units advance once more, and
+at the next edge all their valid bits clear together, because every copy
+samples the port at the same edge. A cluster taken at the first low edge is
+dropped in the front end at the next edge, like every point in flight, and no
+cluster can be taken at that next edge because ``clu_ready`` is low. No point
+that was in flight reaches ``pt_valid`` after the reset. From outside, the
+later reset shows only in ``STATUS.BUSY``, whose register clears at the second
+edge after the first low sample of ``rst_n``.
+
+The stage was added after the freeze for this reason. In sign-off run
+signoff-2 (commit 4e83c84) the worst setup path at ss_100C_1v60 ran from
+``rst_n`` through its buffer tree to the clock-gating check of
+``g_lane[0].u_lane.u_cg_valid``, with a slack of +0.021 ns in sign-off
+(``timing/func/ss_100C_1v60/sta.tsv`` of that run) and -0.036 ns in the flow's
+final report of the same database (``runs/signoff-2/flow.txt``). The port
+arrives half a period after the mean clock arrival (*Interface budgets*), and
+in that path report (``runs/signoff-2/setup_func_ss_100C_1v60.txt``) 3.86 ns
+of the remaining time went to the buffer tree and the enable logic that carry
+``rst_n`` to every clock-gate enable and valid bit across the die. A gate's
+clock comes early, so any placement change could make the path negative.
+
+``s_axi_aresetn`` keeps no register stage. Its worst setup path in the same
+sign-off run ends at the enable of ``u_axi_regs.u_cg_ctrl`` with +9.343 ns of
+its 12.475 ns budget (``timing/func/ss_100C_1v60/sta.tsv``), because the AXI
+domain is small and lies beside its port on the south edge. The core reads
+it only through ``axi_reset_q`` in ``scc_grid_write``.
+
 Clock trees
 ~~~~~~~~~~~
 
 Both clock ports lie on the south edge below the central channel, and the
-sinks of ``clk`` cover the whole die: the logic band, the central channel,
-the read data registers along the macro edges and the 16 SRAM clock pins.
-Each tree is built from its port with a buffered trunk to the middle of its
-sinks. The gated branches sit one clock gate and two or three buffer levels
-below the free ones, so after the tree is built every subtree that is early
-as a whole at the slow corner gets delay buffers at its input, from the root
-down. Both clocks and the SRAM clock pins are balanced to one target, the
-90th percentile of all sink arrivals, because the two clocks are phase
-aligned and exchange data, and because the SRAM address is launched by and
-its read data captured by registers of the same tree.
+sinks of ``clk`` cover the logic band, the central channel, the read data
+registers along the macro edges and the 16 SRAM clock pins, from the south
+edge up to the read edges of the top macro row, about 2,550 um. The tree
+builder puts the root of each tree in the middle of its sinks, so ``clk``
+enters through a trunk of about 1.45 mm up the central channel, which is
+buffered every 800 um at most. Clock nets are routed on met3 and met4, whose
+resistance at the slow corner is an eighth of that of met1 and met2 (the
+fitted figures in *Parasitics*).
+
+Synthesis gives each enable one clock gate, and some gates clock registers
+spread over 700 um (the node registers of ``scc_weight3d``, for example). Before
+the tree is built, each gate gets a copy with the same clock, enable and test
+enable for every 250 um tile that holds eight or more of its registers, and
+every gate is placed at the middle of its own registers. The gated trees are
+then one or two levels deep. Leaves have at most 12 sinks within 30 um and are
+driven by clkbuf_16.
+
+The gated branches still sit one clock gate below the free ones, and the
+two trees differ in size. After the tree is built, every subtree that is early
+as a whole at the slow corner gets clkbuf_2 delay cells (0.25 ns each) at
+its input, from the root down, up to the 75th percentile of all sink
+arrivals. Both clocks and the SRAM clock pins are balanced to that one target,
+because the two clocks are phase aligned and exchange data, and because the
+SRAM address is launched by, and its read data captured by, registers of the
+same tree.
+
+The insertion delay follows from the floorplan. At the slow corner a
+clkbuf_16 stage driving 400 um of met3 or met4 takes about 0.45 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Stages
+     - Slow corner
+   * - Trunk, 1.45 mm from the port to the root
+     - 4
+     - 1.8 ns
+   * - Tree from the root over 1.3 mm by 0.7 mm to the leaves
+     - 5
+     - 2.3 ns
+   * - Clock gate
+     - 1
+     - 0.35 ns
+   * - Gated tree over one 250 um tile
+     - 2
+     - 0.7 ns
+
+This gives about 5.15 ns, and balancing to the 75th percentile adds up to one
+delay cell, so the target is 5.5 ns at the slow corner. The fast corner's
+clock cells are about 0.4 times as slow (2.04 ns against 5.12 ns at the port
+registers of run signoff-2), so the target there is 2.2 ns. The spread over
+every register and SRAM clock pin is at most one delay cell below the target
+and one leaf level above it, 0.25 ns plus 0.45 ns, so 0.7 ns at the slow
+corner and 0.3 ns at the fast one. The target script measures both on the
+final database with the extracted parasitics of each corner.
+
+ECO revision
+------------
+
+The ECO revision lets a grid write pass the corrector without a stall, unless
+the macro latches it together with a read of the same word. Only the
+grid-write term of the stall register's input changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Term of ``stall_next``
+     - Base revision
+     - ECO revision
+   * - ``CTRL.LOAD`` (``load_q``)
+     - stalls
+     - stalls
+   * - Grid write
+     - ``write_busy``, high from the take to the SRAM write edge, so edges
+       ``w1`` and ``w2`` are stalled for every write
+     - ``collision``, high when the write meets a read of its word at
+       ``w1``, so edge ``w2`` is stalled for that write alone
+   * - Output buffer (``out_full_next``)
+     - stalls
+     - stalls
+   * - ``rst_n`` low
+     - clears the input
+     - clears the input
+
+Write and read at the macro
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We follow one write of bank ``b`` at address ``a``, taken in the cycle before
+``w0``, with traffic running and no other stall. ``Ra`` is the read that the
+schedule presents to bank ``b`` in the cycle before ``w0`` and ``Rb`` the one
+after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - Edge
+     - Grid write path
+     - Base revision
+     - ECO revision
+   * - ``w0``
+     - The write is copied into ``write_bank``, ``write_addr``,
+       ``write_data``, ``write_mask`` and the one-hot ``write_enable``.
+     - Free. Port 1 latches ``Ra``.
+     - Free. Port 1 latches ``Ra``, which returns the old word.
+   * - ``w1``
+     - Port 0 latches the write, and the acknowledge toggle flips.
+     - Stalled. Port 1 repeats ``Ra``.
+     - Free. Port 1 latches ``Rb``.
+   * - ``w2``
+     - The word has been written at the falling edge after ``w1``.
+     - Stalled. The replay of ``Ra`` returns the new word.
+     - Stalled only if ``Rb`` reads address ``a``. Its replay then returns
+       the new word.
+   * - ``w3``
+     - Idle until the next request.
+     - Free. The read data register takes ``Ra`` with the new word.
+     - Free. The read data register takes the data of ``Rb``.
+
+The new term is formed in ``scc_stall`` in the cycle between ``w0`` and
+``w1``. In that cycle the pending write's registers and the port-1 pins hold
+exactly what the macro latches at ``w1``:
+
+.. code-block:: systemverilog
+
+   collision  = write_valid & pin_read[write_bank] & (pin_addr[write_bank] == write_addr);
+   stall_next = rst_n & (load_q | collision | out_full_next);
+
+The port-1 address is taken after the replay multiplexer (``pin_addr`` and
+``pin_read`` of ``scc_sram_bank``), because during a stall the pins repeat the
+replay register and not the schedule. A write that arrives during a
+backpressure stall is therefore compared with the replayed read, which is the
+read in flight. The collision sets the existing stall register at ``w1``, so
+the read data register skips the undefined data of ``w1`` and the replay at
+``w2`` reads after the write. No flop is added. The stall register, its
+fan-out, the clock gates and the replay registers stay as they are.
+
+The term depends on these properties of the base design:
+
+- ``write_bank`` is loaded at the same edge as the one-hot ``write_enable``,
+  so ``write_valid`` with ``write_bank`` selects exactly the bank whose
+  ``csb0`` is low at ``w1``.
+- ``clu_ready`` is still cleared by ``stall_next``, so it is low in the cycle
+  that ends at ``w2``.
+- ``rst_n`` clears the whole input, as before. A collision in a cycle in which
+  ``rst_n`` is low needs no stall, because every point in flight is dropped at
+  the next edge and the collided word belongs to none.
+- ``scan_en`` is not part of the compare. The macro latches neither port while
+  ``scan_en`` is high, but the two registers that read ``stall_next`` (the
+  stall register and ``clu_ready``) are scan flops and take their scan input
+  during shift.
+- The acknowledge toggle still flips at ``w1`` and B follows as in the base.
+  ``scc_grid_write`` is unchanged, and ``write_busy`` is no longer read.
+- The ``CTRL.LOAD`` term stays. A write to ``CTRL`` is accepted only after the
+  B of the last grid write, which follows its ``w1``, so clearing ``LOAD``
+  never meets a grid write in flight in either revision.
+
+What a point in flight reads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every point reads each of its 64 nodes exactly once. In the ECO revision a
+read that port 1 latches before ``w1`` returns the old word, and one latched
+at ``w1`` or later returns the new word (the one at ``w1`` through its replay
+at ``w2``). In the base revision the read latched at ``w0`` is repeated at
+``w1`` and ``w2`` and also returns the new word. In both revisions a point
+therefore uses either the old or the new word of a node written while it is
+in flight, and never undefined data. Which of the two depends on the phase of
+the write against the read schedule, which software does not control, so the
+interface leaves the order free.
+
+For verification of the ECO revision, a bank that latches a grid write and a
+read of the same word at edge ``E`` must be stalled at ``E + 1``, and a grid
+write may cause no other stall. The behavioural model of the macro gives no
+undefined data for such a read, so a missing stall does not show in the
+points. With the collision term taken out of the patched RTL, every run of the
+base testbench still passes (``scc_tb``, all nine runs, on a patched copy).
+The check must therefore look at the stall after each collision.
+
+Size of the change
+~~~~~~~~~~~~~~~~~~
+
+The term adds an 8-to-1 multiplexer of ten bits (the nine address bits and the
+read bit of each bank's port-1 pins), a 9-bit equality with ``write_addr`` and
+the gates that join it to ``write_valid`` and ``stall_next``. We estimated it
+with ``flow/synth.tcl`` on the base RTL, with the reset stage of *Reset
+distribution*, and on the same RTL patched:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Base revision
+     - ECO revision
+   * - ``scc_stall`` cells (flops)
+     - 3 (2)
+     - 47 (2)
+   * - Flat netlist cells
+     - 67,421
+     - 67,475
+
+``scc_stall`` grows by 44 cells, 20 of them ``mux4_2`` and 9 ``mux2i_1``, and
+the flat netlist by 54, within the limit of 150 added cells. The physical ECO
+is counted on the routed database.
+
+Throughput during a grid load
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A full grid load writes the 4096 node words one AXI write at a time. The slave
+holds one write and raises B only after the acknowledge, so with a master that
+never waits a grid write takes six ``s_axi_aclk`` cycles, or 12 ``clk``
+cycles (149.7 ns). AW and W are taken at ``s_axi_aclk`` edge A0, the request
+toggle flips at A1, ``w0`` follows one ``clk`` cycle later and ``w1`` falls on
+A2. The AXI side sees the acknowledge at A3, raises B at A4 and has it taken
+at A5, and the next AW is taken at A6. A full load therefore takes 613.2 us.
+
+With ``CTRL.LOAD`` set the corrector is stalled for the whole load in both
+revisions. With ``LOAD`` clear and traffic at full rate, every stalled edge
+delays every point by one cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Stalled edges
+     - Per full load
+     - Points during the load
+   * - Base
+     - 2 per write
+     - 8192 cycles (102.2 us)
+     - 8.35 M/s, 10 of every 12 cycles
+   * - ECO, every write colliding
+     - 1 per write
+     - 4096 cycles (51.1 us)
+     - 9.18 M/s, 11 of every 12 cycles
+   * - ECO, windows spread over the grid
+     - about 1 per 512 writes
+     - about 8 cycles
+     - 10.02 M/s
+
+The middle row is the bound, because a write meets the port-1 pins only in
+the cycle before ``w1``. With eight lanes each bank reads one word in every
+cycle of traffic, so a write collides when that word is its own. If the windows of the points in
+flight cover the grid evenly, this happens for about one write in 512 (an
+estimate, not a measurement). If every point uses the same window, only the
+64 writes to that window's nodes can collide, so the load loses at most 64
+cycles.
+
+Delivery
+~~~~~~~~
+
+The frozen base design keeps its RTL, testbench and scripts, so ``make``
+rebuilds the base database unchanged. The ECO revision is the patch
+``eco/rtl.patch``, which changes only ``rtl/scc_stall.sv`` and is applied to a
+copy of ``rtl/``, and a script that changes the routed base database. The
+base testbench passes unchanged on the patched RTL (``signoff run`` with
+``--only design,bench`` on a patched copy). Its grid write stall
+sweep no longer stalls there, because it writes only nodes that no point
+uses.
 
 Size
 ----
@@ -411,6 +730,74 @@ and 0.37 ns of uncertainty. Hold is timed there and at ff_n40C_1v95 with
 0.05 ns. The SRAM has only a typical view, so its arcs carry 10% instead. The
 modes are ``func`` (``scan_en`` held low) and ``shift`` (``scan_en`` held
 high, both clocks at 50 ns).
+
+Parasitics
+----------
+
+Sign-off extracts the slow corner with the kit's maximum RC rules and the
+fast corner with its minimum ones. Every repair before the routed block
+works on estimates, so the flow gives each corner its own layer figures,
+fitted by ``scripts/rc_fit.py`` to the extraction of this block. The fit
+takes the routed length of each signal net on every layer (from the DEF) and
+its extracted wire capacitance and resistance (from the SPEF of each corner),
+and solves for the per-layer figures by least squares. On the routed block of
+run signoff-2 (22,841 signal nets over 20 um, 3.69 m of wire):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Share of length
+     - R slow (ohm/um)
+     - C slow (fF/um)
+     - R fast (ohm/um)
+     - C fast (fF/um)
+     - R of the platform (ohm/um)
+   * - met1
+     - 29%
+     - 1.668
+     - 0.182
+     - 0.939
+     - 0.153
+     - 0.893
+   * - met2
+     - 42%
+     - 1.651
+     - 0.169
+     - 0.922
+     - 0.136
+     - 0.893
+   * - met3
+     - 13%
+     - 0.203
+     - 0.201
+     - 0.099
+     - 0.168
+     - 0.157
+   * - met4
+     - 16%
+     - 0.179
+     - 0.202
+     - 0.076
+     - 0.173
+     - 0.157
+
+The fit leaves a median error of 7% in capacitance and 3% in resistance per
+net at the slow corner (6% and 4% at the fast one). A via adds 6.6 ohm. At the
+slow corner met1 and met2 have 1.9 times the resistance of the platform's
+single set of figures, which is why the drivers that placement and global
+routing sized still missed the 1 ns slew limit on 572 pins after extraction
+in run signoff-2. Placement estimates use one figure for every signal wire,
+the layer figures weighted by the routed length on each (1.235 ohm/um and
+0.182 fF/um slow, 0.686 ohm/um and 0.151 fF/um fast).
+
+Of the 38 nets at or over 1 ns in that run (``scripts/slew_nets.tcl`` on its
+report), 31 were buffer outputs: 11 channel-mouth buffers (buf_4) with four
+loads across about 1 mm, and 20 buffers from repair, mostly with a single load
+across 0.45 mm to 1.6 mm and 8 to 47 antenna diodes. The other 7 were weak
+register, multiplexer and xnor outputs over 0.24 mm to 0.69 mm. With the slow
+figures, a wire of 800 um driven by a buf_4 reaches about 0.5 ns of slew at
+its far end, so every repair of slew also splits nets longer than 800 um.
 
 Floorplan
 ---------
