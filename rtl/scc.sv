@@ -304,8 +304,10 @@ module scc #(
     end
 
     // The reduce unit takes lane 0's flag, so the others must agree with it.
+    // The lanes clear their flags one edge after rst_n, inside the two edges
+    // that core_reset covers.
     always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && !core_reset) begin
             assert (sum_valid == '0 || sum_valid == '1);
         end
     end
