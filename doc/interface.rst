@@ -121,7 +121,8 @@ A transfer takes place at a rising edge of ``clk`` where ``clu_valid`` and
 
 ``clu_ready`` is high only while all of these hold: ``rst_n`` is high,
 ``CTRL.ENABLE`` is set, the stall register will be clear in the next cycle,
-and at least ``N`` unstalled cycles have passed since the last transfer. The
+and at least ``N`` unstalled cycles have passed since the last transfer or
+since the last edge that sampled ``rst_n`` low. The
 block therefore accepts at most one cluster every ``N`` cycles. ``clu_ready``
 may fall while ``clu_valid`` is low, and it never depends combinationally on
 ``clu_valid``.
@@ -397,7 +398,7 @@ Where two requests meet on one address or resource, the outcome is:
        defined result sets ``CTRL.LOAD`` or clears ``CTRL.ENABLE`` and waits for
        ``STATUS.BUSY`` to clear.
    * - Grid write while ``CTRL.LOAD`` is clear
-     - The corrector stalls for two to three cycles, then goes on. No point is
+     - The corrector stalls for two cycles, then goes on. No point is
        lost, repeated or changed except as in the row above.
    * - ``CTRL.LOAD`` set during traffic
      - The corrector stalls, with its points in flight held, until ``LOAD``
@@ -416,8 +417,10 @@ Where two requests meet on one address or resource, the outcome is:
        (``awready`` stays low for the grid window). A grid write whose B has
        not been sent answers SLVERR, and its node holds the old or the new
        word. Register writes and reads go on. ``STATUS.CORE_RESET`` reads 1.
-       A read of ``STATUS.BUSY`` taken at the third ``clk`` edge after the
-       first low sample or later returns 0.
+       A cluster taken at the first low edge, where ``clu_ready`` may still be
+       high, is dropped with the points in flight. A read of ``STATUS.BUSY``
+       taken from the third ``clk`` edge after the first low sample up to the
+       second edge after the first high sample returns 0.
    * - ``s_axi_aresetn`` low
      - No AXI ready or valid is raised, a pending B or R is dropped, ``CTRL``
        clears (so ``clu_ready`` falls and the points in flight complete with
