@@ -52,10 +52,13 @@ $(SRAM_LIB): $(SRAM_LIB_KIT)
 	sed -e '/max_transition *: *0.04 *;/d' $< > $@
 
 # The SRAM LEF has no antenna figures, so its input pins get a gate area that
-# lets the router and check_antennas protect the nets into them.
+# lets the router and check_antennas protect the nets into them, and its
+# output pins the drain area of the sense amplifier's inverter, so that no
+# diodes are put on the read data nets.
 $(SRAM_LEF): $(SRAM_LEF_KIT)
 	@mkdir -p $(@D)
-	sed -e 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
+	sed -e 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' \
+	    -e 's/^\( *\)DIRECTION OUTPUT ;/&\n\1ANTENNADIFFAREA 0.5 ;/' $< > $@
 
 # CONTENT STAMPS
 # A stage depends on a stamp that holds the hash of its inputs and settings.
@@ -172,6 +175,27 @@ redo-synth:
 redo-floorplan:
 	$(call openroad,floorplan,,$(BUILD)/2_1_floorplan.odb)
 .PHONY: redo-synth redo-floorplan
+
+# HAND-OFF VIEWS
+# GDS, abstract LEF, Liberty models of both corners, netlists, SPEF of both
+# corners and the functional SDC of a routed database, in one folder:
+# $(1) name of the stamp, $(2) database, $(3) its file names without suffix
+# (for the SPEF, DEF, netlists and GDS), $(4) folder.
+define handoff
+$$(eval $$(call stamp,$(1),$(2) $(3)_slow.spef $(3)_fast.spef flow/views.tcl $$(FUNC_SDC) $$(SRAM_LIB),$$(SLOW_LIB) $$(FAST_LIB)))
+$(4)/$$(DESIGN_TOP).lef: $$(STAMP_DIR)/$(1) $(3).gds
+	@mkdir -p $(4) $$(LOG_DIR)
+	for corner in slow fast; do \
+	    IN_DB=$(2) SPEF=$(3)_$$$$corner.spef VIEW_CORNER=$$$$corner VIEW_NAME=$$(DESIGN_TOP) VIEW_DIR=$(4) \
+	        openroad -exit -no_init -no_splash -threads $$(THREADS) -log $$(LOG_DIR)/$(1)_$$$$corner.log \
+	        flow/views.tcl || exit 1; \
+	done
+	cp $(3).gds $(3).v $(3)_power.v $(3)_slow.spef $(3)_fast.spef $(4)/
+endef
+
+$(eval $(call handoff,views,$(BUILD)/6_final.odb,$(BUILD)/6_final,$(BUILD)/handoff))
+views: $(BUILD)/handoff/$(DESIGN_TOP).lef $(BUILD)/6_final.gds
+.PHONY: views
 
 # CHECKS AND PICTURES
 check_floorplan: $(BUILD)/3_2_scan_chains.odb

@@ -213,7 +213,12 @@ pins, and the router, the antenna repair and sign-off read that copy. Each
 data and address input of the macro drives one input flop, whose D reaches an
 nfet of 1 um by 0.15 um and a pfet of 3 um by 0.15 um (0.6 um2 in the macro's
 SPICE netlist), so the copy claims a tenth of the real gate area and the
-check is stricter than the layout needs.
+check is stricter than the layout needs. Each of the 64 output pins gets
+``ANTENNADIFFAREA 0.5`` (um2), somewhat less than the drains of the sense
+amplifier's output inverter (a pfet of 1.26 um and an nfet of 0.65 um), which
+drives the pin. Without it the router saw no diffusion on the read data nets
+and put up to 11 diodes on one of them, which broke the macro's fanout limit
+of 4.
 
 Stall and replay
 ----------------
@@ -882,7 +887,11 @@ global routing cell, where the router reaches the ``dout1`` pins. Each
 address and mask pin driver and each read data register is placed at its pin
 before global placement, and the channels between the macros carry soft
 placement blockages so that the placer leaves them to the pin cells and the
-wires.
+wires. The tie cell of each macro's ``web0`` is placed at that pin. The stall
+register is fixed in the central channel halfway up the macro field (at
+1015.7 um, 2048.2 um), within about 1 mm of every bank's port-1 pins, because
+it selects their replay multiplexers and, in the ECO revision, takes the
+compare of their addresses.
 
 The logic band in the south, about 1100 um tall, holds the units in data
 flow order from the west input to the east output, with the AXI register

@@ -81,6 +81,13 @@ proc driver_of {net} {
     error "net [$net getName] has no driver"
 }
 
+proc driver_of_or_none {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} { return [$iterm getInst] }
+    }
+    return ""
+}
+
 proc centre {iterm} {
     set box [$iterm getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -139,6 +146,55 @@ foreach sram [$block getInsts] {
 }
 close $report
 puts "placed $drivers SRAM pin drivers and $registers read data registers"
+
+# The tie cell of a constant SRAM pin (web0) is placed at that pin, because
+# the placer can leave it outside the macro field, 1 mm away.
+set ties 0
+foreach sram [$block getInsts] {
+    if {![[$sram getMaster] isBlock]} continue
+    foreach iterm [$sram getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set driver [driver_of_or_none $net]
+        if {$driver eq "" || [[$driver getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} continue
+        set others 0
+        foreach output [$driver getITerms] {
+            if {[$output getIoType] ne "OUTPUT" || [$output getNet] eq "NULL"} continue
+            foreach load [[$output getNet] getITerms] {
+                if {[$load getIoType] ne "OUTPUT" && [$load getInst] ne $sram} { incr others }
+            }
+        }
+        if {$others || [$driver getPlacementStatus] eq "FIRM"} continue
+        place_near $driver {*}[centre $iterm]
+        incr ties
+    }
+}
+puts "placed $ties tie cells at SRAM pins"
+
+# STALL REGISTER
+# The stall register drives the replay multiplexers of all eight banks and,
+# in the ECO revision, takes the compare of their port-1 pins, so it is fixed
+# in the central channel halfway up the macro field.
+set west_edge 0
+set east_edge 1e12
+set field_bottom 1e12
+set field_top 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box xMax] < ([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2} {
+        set west_edge [expr {max($west_edge, [$box xMax])}]
+    } else {
+        set east_edge [expr {min($east_edge, [$box xMin])}]
+    }
+    set field_bottom [expr {min($field_bottom, [$box yMin])}]
+    set field_top [expr {max($field_top, [$box yMax])}]
+}
+set stall_register [$block findInst u_stall.stall_q]
+if {$stall_register eq "NULL"} { error "no stall register u_stall.stall_q" }
+place_near $stall_register [expr {($west_edge + $east_edge) / 2}] [expr {($field_bottom + $field_top) / 2}]
+set box [$stall_register getBBox]
+puts [format "stall register at %.1f, %.1f um" [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
 
 # CHANNEL MOUTHS
 # The read, write and north channels lie between SRAMs of one column, and no
