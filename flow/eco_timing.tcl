@@ -38,6 +38,14 @@ estimate_parasitics -placement
 repair_design -slew_margin 30 -cap_margin 30 -max_wire_length 800
 read_spef -corner slow $::env(SLOW_SPEF)
 read_spef -corner fast $::env(FAST_SPEF)
+
+# Some routes detour far beyond their placement estimate (a buf_4 into nine
+# multiplexer selects along a macro edge took 2.2 mm for 0.46 mm of half
+# perimeter), so their slew shows only in the extracted parasitics. Slew is
+# repaired once more on those, without the two smallest buffer sizes, because
+# a net that this repair splits has no parasitics until the next extraction.
+set_dont_use {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__buf_2}
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -setup_margin 0.1
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
 
