@@ -131,3 +131,234 @@ before the RTL was written. The last column names the testbench run
        input. The output buffer is never stalled and its head register is
        the rotation's last register, loaded only at unstalled edges.
      - port checks in every run, ``backpressure``, ``gridwrite``
+
+Reset register stage
+--------------------
+
+The register stage behind ``rst_n`` (specification, *Reset distribution*)
+got the same review. We worked resets of one and two cycles through the RTL
+edge by edge, at every pipeline stage, at the edges ``w0``, ``w1`` and ``w2``
+of a grid write, during ``CTRL.LOAD`` and with the output buffer full, and ran
+the cases of T1 to T3 in a short directed Icarus simulation. Below, edge E is
+the first edge that samples ``rst_n`` low and edge R the first that samples it
+high again. The stage itself held in every case. The faults are in a check
+and in the interface note. Rows T4 to T7 are the main hazards of the stage,
+which we found safe.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 35 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - After power-up with ``rst_n`` low at one edge only, the check in
+       ``scc`` that all lanes agree on ``sum_valid`` fails at E + 1. The check
+       is gated by ``rst_n``, but the lanes clear ``sum_valid`` from their
+       ``rst_n_q`` one edge later, so it still compares unknown flags.
+     - minor
+     - The check also waits while ``core_reset`` is high, which covers the
+       two edges after every low sample of ``rst_n``. The netlist does not
+       change, since checks are not synthesized.
+     - not covered by a run (the four-state simulation holds ``rst_n`` low
+       for ten cycles)
+   * - T2
+     - The interface (*Ordering and resets*) says that a read of
+       ``STATUS.BUSY`` taken at E + 3 or later returns 0. After a one-cycle
+       pulse with ``CTRL.ENABLE`` set and ``clu_valid`` high, a cluster is
+       taken at E + 2, the busy register is set again at E + 3, and a read
+       taken at E + 5 returned 1.
+     - minor
+     - The sentence is bounded: a read taken from E + 3 up to R + 2
+       returns 0, because the first cluster after the reset can be taken at
+       R + 1.
+     - not covered (no run reads ``STATUS.BUSY`` after a core reset)
+   * - T3
+     - The interface raises ``clu_ready`` only after ``N`` unstalled cycles
+       since the last transfer, and does not say what becomes of a cluster
+       taken at E, where ``clu_ready`` is still high. That cluster is
+       dropped, and after a one-cycle pulse the next one is taken at E + 2.
+       This predates the stage, which keeps it by counting the cooldown as
+       zero while ``rst_n_q`` is low.
+     - minor
+     - The interface now says that a cluster taken at E is dropped with the
+       points in flight and that a core reset restarts the count of ``N``
+       cycles.
+     - ``core_reset`` (one-cycle pulse at each of 16 edges after a transfer,
+       where the bench drops that cluster)
+   * - T4
+     - The stall register clears at E, while the units advance once more at
+       E with the stall of the edge before and all clear at E + 1. A pulse
+       at ``w1`` or ``w2`` of a grid write or during ``CTRL.LOAD`` could let
+       a unit move at a stalled edge or leave a replayed read without its
+       tag.
+     - none
+     - None needed. Every unit and the replay registers of the banks clear
+       at the same edge, so a read latched at ``w1`` or ``w2`` reaches the
+       read data register at E + 1 at the latest, together with the clearing
+       of its tag. At R the stall register loads only ``CTRL.LOAD``, because
+       no grid write is taken before ``core_reset`` falls at R + 1.
+     - ``core_reset`` (``rst_n`` around a grid write, ``rst_n`` in a grid
+       load)
+   * - T5
+     - A one-cycle pulse while the pipeline is stalled by a full output
+       buffer or by ``CTRL.LOAD`` could leave a reset register behind a
+       closed clock gate.
+     - none
+     - None needed. Each gate of a register reset from ``rst_n_q`` is forced
+       on by that same flop, and the output buffer's gate by its clear, so
+       every such register has an enabled edge at E + 1.
+     - ``core_reset`` (one-cycle pulse with the output held, ``rst_n`` in
+       full backpressure and in a grid load)
+   * - T6
+     - After a one-cycle pulse the rotation still presents the point it took
+       at E, and the output buffer would push it at E + 1.
+     - none
+     - None needed. The buffer is cleared while its own ``rst_n_q`` is low,
+       so the point is dropped. With that term taken out, the ``core_reset``
+       run fails with points that left without an accepted cluster.
+     - ``core_reset`` (one-cycle pulse at each of 16 edges after a transfer)
+   * - T7
+     - ``rst_n`` rises with ``CTRL.ENABLE`` set and ``clu_valid`` high. The
+       first cluster could meet a front end still in reset, or wait for the
+       cooldown of the cluster dropped at E.
+     - none
+     - None needed. ``clu_ready`` rises at R because the cooldown counts as
+       zero while ``rst_n_q`` is low, and the first cluster is taken at
+       R + 1, when every ``rst_n_q`` is already high. With the zero count
+       taken out, the ``core_reset`` run fails on ``clu_ready`` at the first
+       high edge.
+     - ``core_reset`` (``clu_ready`` checked at the first high edge of
+       every reset)
+
+With the stage in place, the nine bench runs, line and branch coverage
+(100%), the mutant draw (30 of 30, and 20 of 20 in control logic) and the
+four-state simulation pass.
+
+Timing was not rerun for this change. ``rst_n`` still reaches two clock-gate
+enables without a register, that of the output buffer's valid bits (through
+its clear) and that of the grid write registers (through the request take).
+Both units sit in the south band near the port, and their slack, like that
+of the 25 new reset nets, is open until the next placed run. Equivalence, the
+gate-level simulation and the scan shift simulation were not run either.
+
+ECO revision
+------------
+
+The ECO revision (``eco/rtl.patch``, specification *ECO revision*) got the
+same review. We worked grid writes against the read schedule edge by edge and
+ran every case below in a directed Icarus simulation of the patched RTL at
+eight lanes. Its macro model returns X for a port-1 read latched at the edge
+that latches a port-0 write of the same word, and a monitor checks that each
+such edge is followed by a stalled edge. With the collision term taken out,
+the same simulation put X into ``pt_data``, so these cases do catch a missing
+stall. The timing of E1 is an estimate from STA of the routed base database
+of run signoff-2 at ss_100C_1v60. The last column names the run of the ECO
+revision's testbench (``eco/tb.patch``, ``eco/verification.rst``) that
+covers each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 35 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The compare starts at the stall register. In the routed base database
+       ``u_stall.stall_q`` is placed in the logic band at (950, 664) um, next
+       to ``clu_ready`` and 460 um below the lowest macro row. Its select
+       reaches the pin multiplexer of bank 7 6.05 ns after its clock. The
+       port-1 address must then come back 2.55 mm and pass 2.86 ns of
+       multiplexer, compare and ``stall_next`` gates (``scc_stall``
+       synthesized alone at ss). At the 0.63 to 1.13 ns/mm of the bank 7 read
+       data route to the crossbar, ``stall_next`` settles 10.8 to 12.1 ns
+       after the clock. That leaves the stall register between 1.0 ns of
+       slack and 0.3 ns of violation, and ``clu_ready``, with 0.56 to
+       1.09 ns of gates after ``stall_next``, between 0.3 ns of slack and
+       1.7 ns of violation (estimate).
+     - serious
+     - Take ``stall_q`` out of the compare. The pending write is compared with
+       the schedule's ``read_addr`` and ``read_enable``, registered in the
+       central channel 0.6 mm from the stall register, and ``stall_q`` joins
+       only at the last gate (``write_valid & (stall_q | hit)``). A write whose
+       ``w1`` falls in a stalled cycle then stalls ``w2`` in any case, which
+       costs an edge only when that stall would have ended at ``w1``. This
+       form passed every case below. Keeping the exact rule instead needs a
+       second compare with each bank's replay register, whose 80 long nets
+       must be buffered within the limit of 150 added cells. Either way the
+       specification and the interface row must state the rule that is built,
+       and where the stall register is placed.
+     - ECO sign-off, setup at ss from ``u_stall.stall_q`` through the pin
+       multiplexers to ``u_stall.stall_q`` and ``u_front_end.clu_ready``.
+       ECO bench: all rows below on the changed term
+   * - E2
+     - The interface gives two figures for the base revision's stall at a grid
+       write with ``CTRL.LOAD`` clear: two to three cycles in *Ordering and
+       resets* and two cycles in its *ECO revision* table. ``write_busy`` is
+       high for the take and the pending write only, and the base RTL stalled
+       exactly two edges for each of 300 writes in the same simulation.
+     - minor
+     - Both rows give two cycles.
+     - ECO bench ``collision``: stalled edges per grid write on the ECO
+       revision. No run counts them per write on the base revision.
+   * - E3
+     - A grid write meets the read of node cycle ``n`` (0 to 7) at ``w1``
+       with no other stall, including node cycle 7 of one point and node
+       cycle 0 of the next with clusters back to back.
+     - none
+     - None needed. The pins carry the schedule's address, so the term sets
+       the stall register for ``w2``, the read data register skips the
+       undefined word and takes the replay's new word at ``w3``. Every case
+       gave one stalled edge and the new word. A write whose ``w1`` falls
+       one edge before the read gives the new word and one edge after it the
+       old word, neither with a stall.
+     - ECO bench ``collision``: a lone point with a write at node cycle
+       ``n`` (0 to 7) and one edge before and after it, and clusters back to
+       back with writes at node cycle 7 and the next point's node cycle 0
+   * - E4
+     - A grid write meets the replayed read while the corrector is already
+       stalled by ``out_full_next`` or by ``CTRL.LOAD``, with the
+       backpressure ending from three edges before ``w1`` to four after it.
+     - none
+     - None needed. During a stall the pins carry the replay register, so
+       the compare sees the read that the macro latches at ``w1``. A stall
+       that ends before ``w1`` delivers the old word and one that lasts to
+       ``w1`` the new word. No undefined word reached the read data
+       register, and ``clu_ready`` was low in every stalled cycle.
+     - ECO bench ``collision``: a write to a read held by a full output
+       buffer, with the first point taken from ``w1 - 3`` to ``w1 + 4``, and
+       the same write with ``CTRL.LOAD`` set
+   * - E5
+     - Two grid writes to one word, both meeting a read, two writes to one
+       bank at different words, and 300 writes to the nodes of the window in
+       use during full-rate traffic.
+     - none
+     - None needed. ``write_valid`` is high for one cycle per write, so a
+       write stalls at most one edge. The 300 writes gave 42 collisions and
+       42 stalled edges.
+     - ECO bench ``collision``: two writes to one word, taken back to back.
+       Stalled edges equal collisions for each write in ``collision`` and
+       over each grid load in ``gridwrite``
+   * - E6
+     - ``rst_n`` is low in the cycle that ends at ``w1`` of a collision (for
+       one and for six cycles), or only in the cycle that ends at ``w2``.
+     - none
+     - None needed. In the first case ``stall_next`` is clear and the read
+       data register takes the undefined word at ``w2``, the edge at which
+       every ``rst_n_q`` clears the valid bits, so no point uses it and none
+       left after the reset. In the second the stall at ``w2`` holds and the
+       replay returns the new word. No write is taken while ``rst_n`` rises,
+       because ``core_reset`` blocks the take.
+     - ECO bench ``load_reset``: ``rst_n`` first sampled low at ``w1`` and
+       at ``w2``, for one, two and six cycles
+
+The cases ran at eight lanes only, and scan shift was not simulated for the
+ECO. With ``scan_en`` high the macro latches neither port, and the only
+readers of ``stall_next`` are scan flops that take their scan input. No ECO
+database has been timed, so E1 stays open until the ECO's sign-off STA.
