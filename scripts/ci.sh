@@ -2,6 +2,9 @@
 # Runs the integration checks and ends with one 'N passed, N failed' line.
 set -u
 threads=${THREADS:-8}
+# Integration builds place without the timing-driven passes, in every step
+# that reaches the placed database.
+export PLACE_TIMING_DRIVEN=0
 mkdir -p build/ci
 passed=0
 failed=0
@@ -25,7 +28,7 @@ step() {
 signoff run signoff/scc.toml --only lock,design,bench,coverage,mutants -j 4 \
     --out build/signoff/ci_function > build/ci/function.log 2>&1 &
 function_job=$!
-step flow make check_place THREADS="$threads" PLACE_TIMING_DRIVEN=0
+step flow make check_place THREADS="$threads"
 if wait $function_job; then
     echo "PASS  function"
     passed=$((passed + 1))
