@@ -132,6 +132,92 @@ before the RTL was written. The last column names the testbench run
        the rotation's last register, loaded only at unstalled edges.
      - port checks in every run, ``backpressure``, ``gridwrite``
 
+Review of the routed block
+--------------------------
+
+The scripts, records, pictures and reports of sign-off run signoff-2 were
+read against the requirements, without running anything. The findings and
+what was done about each follow. The closing run is ``signoff-3``
+(``runs/signoff-3.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 35 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The kit's LEF of the SRAM has no antenna figures, so a net whose only
+       gates are SRAM pins passes every antenna check while it can break the
+       rule in the GDS.
+     - serious
+     - Already handled in the flow, which has read a build-time copy of the
+       LEF with ``ANTENNAGATEAREA 0.06`` on each input pin since commit
+       0c1bc93. Sign-off now reads the same copy (``[[macro]] lef``). The copy
+       also gives each output pin ``ANTENNADIFFAREA 0.5``, because without a
+       diffusion the router put 11 diodes on one read data net (run flow-1).
+       Values and reasons in the specification, *Memories and grid*.
+     - ``signoff-3``: the flow's antenna rounds (877, 93, 6 nets, then 20, 2, 1 in the timing ECO) and sign-off's ``antenna`` check with the copy, which fails on one scan input net (``signoff/pending``)
+   * - C2
+     - The clock trees were padded to a late target: ``clk`` at 5.73 ns mean
+       at the tree stage, 5.47 ns of latency and 0.93 ns of register skew in
+       sign-off, and the 5% derates on the unshared part cost every setup
+       check.
+     - serious
+     - The causes were a clock gate driving registers over 700 um (three
+       levels below the gate), a zigzag tree on met1 and met2, and balancing
+       to the 90th percentile. Each gate now gets a copy for every 250 um
+       tile of its registers, clock nets run on met3 and met4, and the
+       balance target is the 75th percentile (run cts-1). Insertion delay and
+       spread targets are derived in the specification, *Clock trees*, and
+       measured by the target script. A root placed from the floorplan and a
+       trunk with a spacing rule were tried: the tree builder builds no tree
+       below a buffer placed ahead of it (CTS-0105), and a double-spacing
+       rule stopped incremental global routing (GRT-0183).
+     - ``cts-1``; ``signoff-3``: ``clock_latency_ns`` 5.04 against 5.47, ``clock_skew_ns`` 1.21 against 0.93, so the latency target is met only in part and the spread is worse (``signoff/pending``)
+   * - C3
+     - 20 register clock pins at 158.6 ps of slew at tt against 150 ps
+       (``clocks``), from leaf nets that reach far sinks.
+     - serious
+     - Leaves of at most 12 sinks within 30 um, all driven by clkbuf_16, in
+       the tree stage. No clock repair after routing.
+     - ``signoff-3``: ``clocks`` fails with 230.5 ps on 58 pins, worse than before, because leaves below the gate copies span up to 200 um (``signoff/pending``)
+   * - C4
+     - 572 pins over 1 ns of slew at ss (``electrical``).
+     - serious
+     - Layer figures for each corner fitted to the block's own extraction
+       (``scripts/rc_fit.py``, specification *Parasitics*): met1 and met2 have
+       1.9 times the platform's resistance at the slow corner. Repair splits
+       nets over 800 um at every stage. The failing nets by driver, fanout and
+       length are in the specification and in run flow-1, whose remaining
+       misses led to the drain area on SRAM outputs, ties placed at their
+       pins, and a second slew repair on the extracted parasitics in the
+       timing ECO.
+     - ``flow-1`` (572 pins to 24 in the flow's report); ``signoff-3``: ``electrical`` passes, 19 of 19 items
+   * - C5
+     - ``rst_n`` reached every clock-gate enable with half a period: +0.021 ns
+       in sign-off and -0.036 ns in the flow's report.
+     - serious
+     - A register stage behind ``rst_n`` in each unit (specification, *Reset
+       distribution*), reviewed in cases T1 to T7 below.
+     - ``signoff-3``: setup at ss +0.402 ns, and ``rst_n`` is no longer on the worst path
+   * - C6
+     - CI took 28 minutes on a clean clone, 18 of them in global placement.
+     - minor
+     - CI places without the timing-driven passes, whose two virtual repairs
+       take most of that stage; its checks judge the floorplan, the
+       constraints and the taps, not the timing.
+     - CI on a clean clone of ba2bcc4: flow, function and early signoff in 7 minutes, global placement 2 minutes
+   * - C7
+     - The picture in the README shows fill and straps, not the cells.
+     - minor
+     - ``scripts/layout_png.py`` leaves out fill, decap and taps and draws the
+       signal routing faintly.
+     - picture of ``signoff-3`` in the README
+
 Reset register stage
 --------------------
 
@@ -257,7 +343,7 @@ such edge is followed by a stalled edge. With the collision term taken out,
 the same simulation put X into ``pt_data``, so these cases do catch a missing
 stall. The timing of E1 is an estimate from STA of the routed base database
 of run signoff-2 at ss_100C_1v60. The last column names the run of the ECO
-revision's testbench (``eco/tb.patch``, ``eco/verification.rst``) that
+revision's testbench (``eco/tb.patch``, described in the verification note, *ECO revision*) that
 covers each case.
 
 .. list-table::

@@ -111,3 +111,33 @@ count of the kit's deck on the GDS.
      - 0
      - 723,101
      - ``signoff-2.rst``
+   * - ``cts-1``
+     - 6928264 (flow), 37939a3 (RTL)
+     - clock trees, balance and repair, global route
+     - 0.025 (tree), -0.302 (global route)
+     - 0.000, -0.816
+     - 0.076, 0.057
+     - 0
+     -
+     - 720,091 (tree), 736,106 (global route)
+     - ``cts-1.rst``
+   * - ``flow-1``
+     - 6928264 (flow), 37939a3 (RTL)
+     - GDS, no sign-off run (flow's own extraction)
+     - 0.130
+     - 0
+     - 0.063
+     - 0
+     -
+     - 757,640
+     - ``flow-1.rst``
+   * - ``signoff-3``
+     - ba2bcc4, clean clone
+     - GDS, whole sign-off run (FAIL: antenna, clocks)
+     - 0.402
+     - 0
+     - 0.038
+     - 0
+     - 0
+     - 757,448
+     - ``signoff-3.rst``
