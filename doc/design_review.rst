@@ -210,7 +210,7 @@ what was done about each follow. The closing run is ``signoff-3``
      - CI places without the timing-driven passes, whose two virtual repairs
        take most of that stage; its checks judge the floorplan, the
        constraints and the taps, not the timing.
-     - CI on a clean clone of ba2bcc4: flow, function and early signoff in 7 minutes, global placement 2 minutes
+     - CI on a clean clone of 05c3311 (``.ci/run``, empty HOME): 4 passed, 0 failed in 232 s, global placement 63 s, with other runs on the machine
    * - C7
      - The picture in the README shows fill and straps, not the cells.
      - minor

@@ -7,15 +7,17 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set db [ord::get_db]
 set block [ord::get_db_block]
 set started [clock seconds]
-interp recursionlimit {} 100000
 
 # FUNCTIONAL ECO
 # The ECO netlist is synthesised from the patched RTL by the base flow's
 # script. Its nets are compared by structure with the netlist that the base
 # database was built from: a net is numbered by its cell and the numbers of
 # its inputs, down to registers, ports and the cells that the RTL places by
-# name. Every ECO net with a number that the base netlist also has is taken
-# from the database, and only the gates in front of them are copied.
+# name, and a buffer takes its input's number. Every ECO net with a number
+# that the base netlist also has is taken from the database, and only the
+# gates in front of them are copied. The numbering recurses as deep as the
+# logic, hence the raised recursion limit.
+interp recursionlimit {} 100000
 
 # NETLISTS
 proc is_auto {name} {
@@ -102,6 +104,8 @@ proc signature {tag net} {
             set key [list {*}$flop($inst) $pin]
         } elseif {![is_auto $inst]} {
             set key [list cell $inst $pin]
+        } elseif {[regexp {__(buf|clkbuf)_\d+$} $master($inst)]} {
+            return [set known($net) [signature $tag [dict get $inputs($inst) A]]]
         } else {
             set key [list $master($inst) $pin]
             foreach {input input_net} $inputs($inst) {
@@ -191,6 +195,7 @@ proc database_net {base_net} {
 # equivalence pairs registers by name.
 set added 0
 set new_cells {}
+set new_nets {}
 set old_pins {}
 proc realize {net} {
     if {[info exists ::realized($net)]} { return $::realized($net) }
@@ -218,6 +223,7 @@ proc realize {net} {
         set fresh 1
     }
     set output [odb::dbNet_create $::block eco_net_${::added}_$pin]
+    lappend ::new_nets $output
     [$::created($inst) findITerm $pin] connect $output
     set ::realized($net) [list new $output]
     if {[info exists fresh]} {
@@ -283,7 +289,7 @@ foreach entry $changed {
     puts $report [format "input     %-50s %s" [database_name $inst]/$pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     lappend sinks [$iterm getInst]
 }
-puts "eco: [llength $changed] inputs change, $added gates copied from the ECO netlist"
+puts "eco: [llength $changed] inputs change, $added cells copied from the ECO netlist"
 
 # COPIES OF OLD NETS
 # An old net and the nets behind its buffers carry the same value. Each new
@@ -408,6 +414,80 @@ for {set round 0} {$round < 20} {incr round} {
     }
 }
 
+# LONG WIRES
+# A new load far from its driver gets a buf_12 beside it. The buffer's large
+# input gate keeps the long wire within the antenna ratio, which diodes do
+# not reach on a millimetre of met3 into a small gate. The longest wires are
+# buffered first, as far as the ECO's limit of 150 added cells allows, and
+# diodes protect the rest.
+set long_wire [expr {400 * [$block getDbUnitsPerMicron]}]
+set cell_limit 150
+set buffers 0
+proc place_of {inst} {
+    if {[info exists ::position($inst)]} { return $::position($inst) }
+    return [$inst getLocation]
+}
+
+proc distance {from to} {
+    return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+}
+
+set far {}
+foreach entry $old_pins {
+    lassign $entry iterm net
+    set here [place_of [$iterm getInst]]
+    set length [distance [location_of [lindex [nearest_copy $net {*}$here 0] 0]] $here]
+    if {[[$iterm getMTerm] getName] ne "CLK" && $length > $long_wire} {
+        lappend far [list $length $iterm $net old]
+    }
+}
+foreach net $new_nets {
+    set from [place_of [[driver_of $net] getInst]]
+    foreach iterm [signal_loads $net] {
+        set length [distance $from [place_of [$iterm getInst]]]
+        if {$length > $long_wire} { lappend far [list $length $iterm $net new] }
+    }
+}
+foreach entry [lrange [lsort -integer -decreasing -index 0 $far] 0 [expr {$cell_limit - $added - 1}]] {
+    lassign $entry length iterm net kind
+    set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_12] eco_[incr added]]
+    set output [odb::dbNet_create $block eco_net_${added}_X]
+    [$buffer findITerm X] connect $output
+    # The buffer stands at the driver's end, so that it drives the long wire.
+    set position($buffer) [place_of [[driver_of $net] getInst]]
+    lappend new_cells $buffer
+    incr buffers
+    if {$kind eq "new"} {
+        $iterm disconnect
+        [$buffer findITerm A] connect $net
+    } else {
+        set index [lsearch -exact -index 0 $old_pins $iterm]
+        set old_pins [lreplace $old_pins $index $index [list [$buffer findITerm A] $net]]
+    }
+    $iterm connect $output
+}
+puts "eco: $buffers buffers on [llength $far] wires over [expr {$long_wire / [$block getDbUnitsPerMicron]}] um"
+
+# DRIVE STRENGTH
+# Synthesis sized the copied gates for a cone inside one unit, and here some
+# of them drive wires of up to 1 mm to the stall register and clu_ready. Each
+# copied gate takes its drive strength 4, or the largest below it, before it
+# is legalised.
+set upsized 0
+foreach inst $new_cells {
+    set name [[$inst getMaster] getName]
+    if {[[$inst getMaster] isSequential] || ![regexp {^(sky130_fd_sc_hd__.*)_(\d+)$} $name -> base size]} continue
+    foreach strength {4 2} {
+        set stronger [$db findMaster ${base}_$strength]
+        if {$stronger ne "NULL" && $strength > $size} {
+            $inst swapMaster $stronger
+            incr upsized
+            break
+        }
+    }
+}
+puts "eco: $upsized copied gates set to drive strength 4 or 2"
+
 foreach inst $new_cells {
     $inst setLocation {*}$position($inst)
     $inst setPlacementStatus PLACED
@@ -485,7 +565,6 @@ while {[llength $pending]} {
     foreach iterm [$net getITerms] {
         puts $report [format "removed   %-50s %s" [[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName]]
         odb::dbInst_destroy [$iterm getInst]
-        incr removed
     }
     dict unset touched [$net getName]
     odb::dbNet_destroy $net
@@ -507,9 +586,17 @@ foreach {name net} $touched {
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/eco_congestion.rpt
 detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -verbose 1
 global_connect
+puts [format "eco: routed after %.1f minutes" [expr {([clock seconds] - $started) / 60.0}]]
 
 # ANTENNAS
-set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
+# Every cell stays locked while repair places its diodes.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
     set antennas [check_antennas]
     puts "eco: antenna round $round, $antennas nets over the antenna ratio"
@@ -518,27 +605,38 @@ for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
     detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -verbose 1
     global_connect
 }
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 set antennas [check_antennas -report_file $::env(REPORT_DIR)/eco_antennas.rpt]
 
 # FILL
+# The padding is only kept while cells are legalised. The base filled and
+# checked its rows without it.
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 0 -right 0
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
 check_placement
 
 # FIGURES
+# As sign-off counts them: diodes, taps and fill are no cells.
 set cells_added 0
 set cells_moved 0
+set diodes 0
 foreach inst [$block getInsts] {
-    if {[string match *__fill_* [[$inst getMaster] getName]]} continue
+    set master [[$inst getMaster] getName]
+    if {[regexp {__(fill|tapvpwrvgnd)_} $master]} continue
     set name [$inst getName]
-    if {![dict exists $before $name]} {
+    if {[string match *__diode_* $master]} {
+        if {![dict exists $before $name]} { incr diodes }
+    } elseif {![dict exists $before $name]} {
         incr cells_added
     } elseif {[dict get $before $name] ne [list [$inst getLocation] [$inst getOrient]]} {
         incr cells_moved
     }
 }
-set summary [format "cells_added %d cells_removed %d cells_moved %d nets_rerouted %d antennas %d minutes %.1f" \
-    $cells_added $removed $cells_moved [dict size $touched] $antennas [expr {([clock seconds] - $started) / 60.0}]]
+set summary [format "cells_added %d cells_moved %d nets_rerouted %d cells_removed %d diodes_added %d antennas %d minutes %.1f" \
+    $cells_added $cells_moved [dict size $touched] $removed $diodes $antennas [expr {([clock seconds] - $started) / 60.0}]]
 puts $report $summary
 close $report
 puts "eco: $summary"

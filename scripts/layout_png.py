@@ -14,6 +14,7 @@ MACRO_EDGE = (190, 190, 200)
 READ_EDGE = (230, 70, 70)
 PIN_CELLS = (250, 240, 90)
 PIN = (240, 240, 240)
+ECO_CELLS = (90, 230, 120)
 ROUTE = (210, 210, 220)
 ROUTE_ALPHA = 0.35
 FILLERS = ("tapvpwrvgnd", "__fill_", "__decap_", "__fakediode_")
@@ -36,11 +37,16 @@ def write_png(path, image):
 def main():
     database_path, png_path = sys.argv[1], sys.argv[2]
     height = int(sys.argv[3]) if len(sys.argv) > 3 else 800
+    window = [float(value) for value in sys.argv[4:8]] if len(sys.argv) > 7 else None
 
     database = odb.dbDatabase.create()
     odb.read_db(database, database_path)
     block = database.getChip().getBlock()
     die = block.getDieArea()
+    if window:
+        # A window in um, for the area that an ECO changed.
+        dbu = block.getDbUnitsPerMicron()
+        die = odb.Rect(*[int(value * dbu) for value in window])
     scale = height / die.dy()
     width = int(round(die.dx() * scale))
 
@@ -49,7 +55,7 @@ def main():
         x1 = max(x0 + 1, int((box.xMax() - die.xMin()) * scale))
         y0 = int((die.yMax() - box.yMax()) * scale)
         y1 = max(y0 + 1, int((die.yMax() - box.yMin()) * scale))
-        return x0, x1, y0, y1
+        return (min(max(x0, 0), width), min(max(x1, 0), width), min(max(y0, 0), height), min(max(y1, 0), height))
 
     image = numpy.zeros((height, width, 3), dtype=numpy.float32)
     image[:, :] = BACKGROUND
@@ -72,8 +78,10 @@ def main():
         if inst.getPlacementStatus() == "FIRM":
             fixed.append(inst)
         box = inst.getBBox()
-        column = min(width - 1, int(((box.xMin() + box.xMax()) / 2 - die.xMin()) * scale))
-        row = min(height - 1, int((die.yMax() - (box.yMin() + box.yMax()) / 2) * scale))
+        column = int(((box.xMin() + box.xMax()) / 2 - die.xMin()) * scale)
+        row = int((die.yMax() - (box.yMin() + box.yMax()) / 2) * scale)
+        if not (0 <= column < width and 0 <= row < height):
+            continue
         target = flops if master.isSequential() else logic
         target[row, column] += master.getWidth() * master.getHeight() / pixel_area
     total = numpy.clip(logic + flops, 0.0, 1.0)
@@ -113,6 +121,10 @@ def main():
     for inst in fixed:
         x0, x1, y0, y1 = pixels(inst.getBBox())
         image[y0:y1, x0:x1] = PIN_CELLS
+    for inst in block.getInsts():
+        if inst.getName().startswith("eco_"):
+            x0, x1, y0, y1 = pixels(inst.getBBox())
+            image[max(0, y0):max(0, y1), max(0, x0):max(0, x1)] = ECO_CELLS
 
     # PINS
     for bterm in block.getBTerms():

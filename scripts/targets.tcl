@@ -437,6 +437,9 @@ set errors {}
 foreach step {check_bench run_targets} {
     if {[catch {$step} message]} { lappend errors $message }
 }
+if {[setting FROZEN_DB ""] ne ""} {
+    if {[catch {source scripts/targets_eco.tcl} message]} { lappend errors $message }
+}
 print_table
 foreach message $errors {
     puts "ERROR $message"

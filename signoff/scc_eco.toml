@@ -1,0 +1,87 @@
+include = "signoff/scc.limits.toml"
+design = "build/scc_eco/src/design.json"
+patience = 4
+related_clocks = [["clk", "s_axi_aclk"]]
+
+[files]
+synth = "build/scc_eco/1_synth.v"
+odb = "build/scc_eco/7_eco.odb"
+gds = "build/scc_eco/7_eco.gds"
+
+# MACROS
+# The kit's LEF has no antenna figures, so the flow writes a copy with a gate
+# area on every input pin (see the Makefile), and sign-off reads that copy.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/scc/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+# SRAM PIN SLEW
+# The address and mask pins of the SRAM's Liberty view allow 0.04 ns, which
+# is 0.03 ns in the cell library's 20% to 80% terms. At ss_100C_1v60 the
+# strongest inverter (clkinv_16), placed at the pin and driven by a buf_12,
+# reaches 0.040 to 0.043 ns. The SDC's limit holds these pins instead.
+[[timing.macro_pin]]
+name = ["g_bank*.u_bank.u_sram/addr0*", "g_bank*.u_bank.u_sram/addr1*", "g_bank*.u_bank.u_sram/wmask0*"]
+reason = "the SRAM view's 0.04 ns slew limit on address and mask pins is met by no sky130_fd_sc_hd driver at ss_100C_1v60 (best 0.040 to 0.043 ns from a placed clkinv_16)"
+
+# STRUCTURE
+# Every register reads these four bits as zero: the identity register holds
+# 0x5CC0 in [31:16], whose bits 31, 29, 25 and 24 are zero, and no other
+# register uses them (Interface, AXI4-Lite registers).
+[[allow]]
+what = "constant_output"
+names = ["s_axi_rdata[24]", "s_axi_rdata[25]", "s_axi_rdata[29]", "s_axi_rdata[31]"]
+reason = "bits 31, 29, 25 and 24 read as zero in every register, the identity value 0x5CC0 in [31:16] included"
+
+# The registers are word aligned and the low two address bits are ignored
+# (Interface, AXI4-Lite registers).
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "the register map is word aligned and ignores the two low byte address bits"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by placement after synthesis, and the RTL ties scan_out low"
+
+# POWER
+[power]
+workload = "test=workload"
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
+
+# FROZEN
+# The ECO starts from the routed base database. The macros' places and the
+# power grid's met1 and met4 shapes are compared with the base by the target
+# script, because met1 and met4 also carry the signal wires that the ECO
+# changes. Synthesis of the base removed the pending write's bank register,
+# which only an assertion read, so the ECO adds its three flops to a leaf of
+# the write clock gate's tree.
+[frozen]
+start = "build/scc/6_final.odb"
+keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["met5", "via4"]
+except = ["u_grid_write.write_bank*"]
+reason = "the ECO changes the stall term only, so ports, pins, outline, the met5 supply straps and the clock tree stay as the base built them, but for the three write_bank flops that the compare reads and the base had swept"
+
+# DISTURBANCE
+
+[[goal]]
+figure = "cells_added"
+max = 150
+
+[[goal]]
+figure = "cells_moved"
+max = 300
