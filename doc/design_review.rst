@@ -380,8 +380,13 @@ covers each case.
        must be buffered within the limit of 150 added cells. Either way the
        specification and the interface row must state the rule that is built,
        and where the stall register is placed.
-     - ECO sign-off, setup at ss from ``u_stall.stall_q`` through the pin
-       multiplexers to ``u_stall.stall_q`` and ``u_front_end.clu_ready``.
+     - The compare stays as the plan fixed it, and the base flow now fixes
+       the stall register in the central channel halfway up the macro field
+       (``signoff-3``: +1.555 ns at its D, +6.219 ns at the ``addr1`` pins).
+       ECO sign-off, setup at ss from ``u_stall.stall_q`` through the pin
+       multiplexers to ``u_stall.stall_q`` and ``u_front_end.clu_ready``: run
+       ``eco-0`` misses by 13.848 ns, through weak copied gates (open, see
+       ``runs/eco-0.rst``).
        ECO bench: all rows below on the changed term
    * - E2
      - The interface gives two figures for the base revision's stall at a grid

@@ -141,3 +141,13 @@ count of the kit's deck on the GDS.
      - 0
      - 757,448
      - ``signoff-3.rst``
+   * - ``eco-0``
+     - af1c6e5 (script), on ``signoff-3``'s database
+     - functional ECO, GDS, whole sign-off run of ``scc_eco`` (FAIL)
+     - -13.848
+     - -27.2
+     - 0.032
+     -
+     -
+     - 760,725
+     - ``eco-0.rst``
