@@ -279,7 +279,7 @@ foreach net [$block getNets] {
 puts "buffered $mouths nets at channel mouths"
 
 # GLOBAL PLACEMENT
-# Integration builds skip the timing-driven passes, whose two virtual repairs
+# Integration builds skip the timing-driven passes, whose two repair rounds
 # take most of this stage, because their checks judge the floorplan and the
 # constraints, not the timing.
 set timing_driven [expr {$::env(PLACE_TIMING_DRIVEN) ? "-timing_driven" : ""}]

@@ -52,6 +52,21 @@ Sign-off
        new ``write_bank`` registers drive 462 fF against 102.5 fF
    * - ``antenna``, ``clocks``
      - fail, as in the base (``signoff-3``)
+   * - ``drc``, ``lvs``, ``routing``, ``goals`` (cells added at most 150, moved
+       at most 300)
+     - pass (DRC 0, LVS 10 of 10, goals 9 of 9)
+
+The verdict (``runs/eco-0/verdict.txt``)::
+
+    SIGNOFF FAIL scc_eco (not signed off): 26 passed; failed: antenna, slack, clocks, electrical; not applicable: rebuilt, levels, faults, record
+
+Of the own checks, run by hand with the variables that ``make eco_signoff``
+sets: the scan shift simulation of ``7_eco.v`` passes (6,204 flops in eight
+chains, each shift exact, no SRAM port selected), and the four-state
+simulation of the patched RTL passes (0 unknown control outputs in 1,519
+samples). The 6,204 flops are the base's chains, so the three new
+``write_bank`` registers are in no chain, which the requirements ask of an
+ECO flop (open). The target script was not run on the ECO database.
 
 The worst path (the flow's report of the ECO database) goes from the stall
 register through the replay multiplexer of a bank, whose ``inv_1`` now also
@@ -67,8 +82,11 @@ Next attempt
 ------------
 
 The working tree's ``flow/eco.tcl`` now sets every copied gate to drive
-strength 4 (or 2) and puts the long-wire buffers at the driver's end. Its run
-(``build/scc_eco2``) had not ended when this record was written. A compare in
+strength 4 (or 2) and puts the long-wire buffers at the driver's end. Its run on
+the same base database (``build/scc_eco2``) set 55 copied gates to drive
+strength 4 or 2, routed in 7.2 minutes and found 73 nets over the antenna
+ratio in its first round (against 40), and had not ended when this record
+was written, so its timing is not known. A compare in
 each bank followed by an OR (the same function, 124 cells before buffers in a
 trial synthesis) would remove the 450 fF select net, but it is a change of
 ``eco/rtl.patch`` and was not made.

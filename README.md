@@ -103,8 +103,9 @@ It misses setup by 13.8 ns on the new path from the stall register to
 `clu_ready` and slew on 599 pins, so the ECO revision is **not signed off**
 either (rows `scc_eco:*` in `signoff/pending`). `make views` and
 `make eco_views` write the hand-off views of each revision (GDS, LEF,
-Liberty of both corners, netlists, SPEF, SDC); both were built from the
-databases of `signoff-3` and `eco-0`. No release was made, since nothing may
+Liberty of both corners, netlists, SPEF, SDC); the views of both were
+written from the databases of `signoff-3` and `eco-0` by `flow/views.tcl`
+with the commands of those targets, run by hand. No release was made, since nothing may
 be open at one.
 
 ## Tools
