@@ -82,11 +82,11 @@ $(eval $(call stamp,place_global,$(BUILD)/2_6_pdn.odb flow/place_global.tcl $(CO
 $(eval $(call stamp,scan_chains,$(BUILD)/3_1_place_global.odb flow/scan_chains.tcl $(COMMON)))
 $(eval $(call stamp,check_place,$(BUILD)/3_2_scan_chains.odb flow/check_place.tcl $(COMMON) $(SHIFT_SDC)))
 $(eval $(call stamp,place,$(BUILD)/3_2_scan_chains.odb flow/place.tcl $(COMMON),$(THREADS)))
-$(eval $(call stamp,cts,$(BUILD)/3_place.odb flow/cts.tcl flow/reports.tcl $(COMMON),$(THREADS)))
+$(eval $(call stamp,cts,$(BUILD)/3_place.odb flow/cts.tcl flow/clock_split.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON),$(THREADS)))
 $(eval $(call stamp,route_global,$(BUILD)/4_cts.odb flow/route_global.tcl flow/reports.tcl $(COMMON),$(THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_MIN_ROUTING_LAYER)))
 $(eval $(call stamp,route_detail,$(BUILD)/5_1_route_global.odb flow/route_detail.tcl $(COMMON),$(THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_MIN_ROUTING_LAYER)))
-$(eval $(call stamp,antennas,$(BUILD)/5_2_route_detail.odb flow/antennas.tcl $(COMMON),$(THREADS) $(ANTENNA_ROUNDS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_MIN_ROUTING_LAYER)))
-$(eval $(call stamp,eco_timing,$(BUILD)/5_3_antennas.odb flow/extract.tcl flow/eco_timing.tcl flow/reports.tcl $(COMMON),$(THREADS) $(ANTENNA_ROUNDS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_MIN_ROUTING_LAYER) $(RCX_RULES_SLOW) $(RCX_RULES_FAST)))
+$(eval $(call stamp,antennas,$(BUILD)/5_2_route_detail.odb flow/antennas.tcl flow/antenna_fix.tcl $(COMMON),$(THREADS) $(ANTENNA_ROUNDS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_MIN_ROUTING_LAYER)))
+$(eval $(call stamp,eco_timing,$(BUILD)/5_3_antennas.odb flow/extract.tcl flow/eco_timing.tcl flow/antenna_fix.tcl flow/reports.tcl $(COMMON),$(THREADS) $(ANTENNA_ROUNDS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_MIN_ROUTING_LAYER) $(RCX_RULES_SLOW) $(RCX_RULES_FAST)))
 $(eval $(call stamp,finish,$(BUILD)/5_4_eco_timing.odb flow/finish.tcl flow/extract.tcl flow/report_final.tcl flow/reports.tcl $(COMMON),$(RCX_RULES_SLOW) $(RCX_RULES_FAST)))
 $(eval $(call stamp,gds,$(BUILD)/6_final.def flow/gds.py $(SRAM_LEF),$(TECH_LEF) $(CELL_LEF) $(CELL_GDS) $(SRAM_GDS) $(KLAYOUT_TECH)))
 
@@ -212,16 +212,27 @@ include scripts/own_checks.mk
 -include eco/eco.mk
 
 # SIGN-OFF
-# Builds the block to GDS, runs the whole sign-off with its record, then the
-# own checks, and fails if any of them fails.
+# Builds the base revision to GDS, then signs it off with its record and own
+# checks while the ECO revision is built on its database and signed off in
+# turn (eco/eco.mk), and builds the hand-off views of both. Fails if any of
+# them fails. The ECO's sessions take ECO_THREADS, so that both fit the
+# machine's cores.
 signoff: $(BUILD)/6_final.gds
+	status=0; \
+	$(MAKE) signoff_base & base=$$!; \
+	$(MAKE) eco_signoff || status=1; \
+	wait $$base || status=1; \
+	$(MAKE) views eco_views || status=1; \
+	exit $$status
+
+signoff_base: $(BUILD)/6_final.gds
 	status=0; \
 	signoff run signoff/scc.toml -j $(THREADS) --record || status=1; \
 	$(MAKE) scan_shift_sim || status=1; \
 	$(MAKE) four_state_sim || status=1; \
 	$(MAKE) targets || status=1; \
 	exit $$status
-.PHONY: signoff
+.PHONY: signoff signoff_base
 
 clean_flow:
 	rm -rf $(BUILD)

@@ -222,14 +222,14 @@ Reset register stage
 --------------------
 
 The register stage behind ``rst_n`` (specification, *Reset distribution*)
-got the same review. We worked resets of one and two cycles through the RTL
+got the same review. Resets of one and two cycles were worked through the RTL
 edge by edge, at every pipeline stage, at the edges ``w0``, ``w1`` and ``w2``
-of a grid write, during ``CTRL.LOAD`` and with the output buffer full, and ran
-the cases of T1 to T3 in a short directed Icarus simulation. Below, edge E is
+of a grid write, during ``CTRL.LOAD`` and with the output buffer full, and
+the cases of T1 to T3 were run in a short directed Icarus simulation. Below, edge E is
 the first edge that samples ``rst_n`` low and edge R the first that samples it
 high again. The stage itself held in every case. The faults are in a check
 and in the interface note. Rows T4 to T7 are the main hazards of the stage,
-which we found safe.
+which were found safe.
 
 .. list-table::
    :header-rows: 1
@@ -335,8 +335,8 @@ ECO revision
 ------------
 
 The ECO revision (``eco/rtl.patch``, specification *ECO revision*) got the
-same review. We worked grid writes against the read schedule edge by edge and
-ran every case below in a directed Icarus simulation of the patched RTL at
+same review. Grid writes were worked against the read schedule edge by edge,
+and every case below was run in a directed Icarus simulation of the patched RTL at
 eight lanes. Its macro model returns X for a port-1 read latched at the edge
 that latches a port-0 write of the same word, and a monitor checks that each
 such edge is followed by a stalled edge. With the collision term taken out,

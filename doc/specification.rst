@@ -396,9 +396,24 @@ Synthesis gives each enable one clock gate, and some gates clock registers
 spread over 700 um (the node registers of ``scc_weight3d``, for example). Before
 the tree is built, each gate gets a copy with the same clock, enable and test
 enable for every 250 um tile that holds eight or more of its registers, and
-every gate is placed at the middle of its own registers. The gated trees are
-then one or two levels deep. Leaves have at most 12 sinks within 30 um and are
-driven by clkbuf_16.
+every gate is placed at the middle of its own registers. A smaller group of
+registers joins the nearest tile that has a copy (joined to the largest, as in
+run signoff-3, one leaf spanned 750 um). The gated trees are then one or two
+levels deep. Leaves have at most 12 sinks within 30 um and are driven by
+clkbuf_16.
+
+The tree builder's last levels still fan out to a dozen leaf buffers and gate
+copies over up to 800 um, so that a clkbuf_16 drove 0.15 to 0.27 pF and the
+register and gate clock pins at the far end read 150 to 290 ps at the
+typical corner after routing (run signoff-3, against the limit of 150 ps).
+After the tree is built, each clock net with a sink (register, clock gate or
+SRAM pin) whose slew, estimated at the slow corner, is over 0.19 ns gets one
+more level: its sinks are cut at the median of the longer side into parts of
+at most 0.08 pF by estimate, and each part gets a clkbuf_16 at its middle.
+Buffers of the tree stay on the net. A net that is one part below such a
+buffer is left as it is. On the slowest clock nets of signoff-3 the estimate
+at the slow corner was 1.5 to 1.8 times the routed slew at the typical
+corner, so 0.19 ns stands for about 0.12 ns there.
 
 The gated branches still sit one clock gate below the free ones, and the
 two trees differ in size. After the tree is built, every subtree that is early
@@ -472,7 +487,7 @@ grid-write term of the stall register's input changes.
 Write and read at the macro
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We follow one write of bank ``b`` at address ``a``, taken in the cycle before
+Take one write of bank ``b`` at address ``a``, taken in the cycle before
 ``w0``, with traffic running and no other stall. ``Ra`` is the read that the
 schedule presents to bank ``b`` in the cycle before ``w0`` and ``Rb`` the one
 after it.
@@ -568,7 +583,7 @@ Size of the change
 
 The term adds an 8-to-1 multiplexer of ten bits (the nine address bits and the
 read bit of each bank's port-1 pins), a 9-bit equality with ``write_addr`` and
-the gates that join it to ``write_valid`` and ``stall_next``. We estimated it
+the gates that join it to ``write_valid`` and ``stall_next``. It was estimated
 with ``flow/synth.tcl`` on the base RTL, with the reset stage of *Reset
 distribution*, and on the same RTL patched:
 
@@ -643,6 +658,49 @@ base testbench passes unchanged on the patched RTL (``signoff run`` with
 ``--only design,bench`` on a patched copy). Its grid write stall
 sweep no longer stalls there, because it writes only nodes that no point
 uses.
+
+Physical ECO
+~~~~~~~~~~~~
+
+``make eco`` runs ``flow/eco.tcl`` on the routed base database. The script
+synthesises nothing itself: it reads the netlist that ``flow/synth.tcl`` makes
+of the patched RTL, finds the nets that the base database already has, and
+copies only the gates in front of the changed register inputs. The new gates
+are placed at the mean of what they connect to and legalised with every
+other cell locked; each new load is joined to the copy of its old net whose
+driver is nearest.
+
+- A register that the base lacks (the three ``write_bank`` bits) is made as
+  its scan twin, clocked by the leaf of the nearest register, and stitched
+  into that register's chain in front of it, so that the new shift path has
+  no skew. The chains are traced again from ``scan_in`` and written to the
+  ECO's own chain report, which the scan shift simulation compares.
+- The copied gates keep the drive that synthesis gave them inside one unit,
+  while here they drive wires of up to 1 mm from the macro field's pins to
+  the stall register. Slew, capacitance, setup and hold are therefore
+  repaired on parasitics estimated from the placement, with every net but
+  the new ones and the old ones that gained or lost a load held dont_touch,
+  and without a wire length limit, so that the buffers stay within the limit
+  of 150 added cells. Base buffers are never removed.
+- Only the changed nets are routed again. Antennas are repaired in rounds as
+  in the base flow (*Antenna repair*), with every cell locked.
+- Macros, ports, the clock tree and the power grid are frozen: sign-off's
+  ``[frozen]`` table compares ports, clock tree, pins, pin order, outline and
+  met5, and the target script compares the macros' places and the met1 and
+  met4 grid with the base database.
+
+Antenna repair
+~~~~~~~~~~~~~~
+
+After detailed routing, each round puts diodes on the nets that break the
+rule and routes them again (three rounds), both in the routing flow and after
+the timing ECO. A net can keep breaking the rule through every round when
+the router joins its diodes to the gate only through an upper layer, so that
+the long lower-layer wire still reaches the gate alone: in run signoff-3,
+``net27913`` ran 326 um on met1 into ``u_reduce.tag[15]/SCD`` with six diodes
+on a met2 jumper beside the pin. Such a gate gets a buf_4 beside it, the long
+wire then ends at the buffer's input, and two more rounds of diodes follow.
+On signoff-3's database this left no net over the ratio.
 
 Size
 ----

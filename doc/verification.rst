@@ -115,8 +115,8 @@ The 17 points in the constant functions of ``scc_addr_weight`` are evaluated
 at elaboration and are not counted by the check. No point was left out, so
 the sign-off configuration has no ``[[coverage.exclude]]`` entry.
 
-An earlier coverage run failed at the first point of every run, and we then
-put it down to the constant functions of ``scc_addr_weight`` being evaluated
+An earlier coverage run failed at the first point of every run, and this was
+then put down to the constant functions of ``scc_addr_weight`` being evaluated
 differently in the coverage build. That was wrong. The generated code of the
 failing coverage build, of a normal bench build and of a passing coverage
 build holds the same constants, and they match a separate calculation:
@@ -139,7 +139,7 @@ build holds the same constants, and they match a separate calculation:
 The failing run was made while the datapath timing change was half done.
 ``scc_addr_weight`` already had its new stages, but ``scc_front_end``,
 ``scc_lane``, ``scc_reduce``, ``scc_weight3d`` and ``scc_rotate`` were still
-the older versions. We rebuilt that set of files, with the
+the older versions. That set of files was rebuilt, with the
 ``scc_addr_weight`` of commit 36b35ab, in both builds:
 
 .. list-table::
@@ -408,7 +408,7 @@ the estimate of one in 512.
 Results
 ~~~~~~~
 
-We ran ``signoff run`` with ``--only design,bench,coverage,mutants`` on a copy
+``signoff run`` ran with ``--only design,bench,coverage,mutants`` on a copy
 of commit ba2bcc4 patched with both patches (run ``build/signoff/h_eco_tb2``):
 
 .. list-table::
@@ -446,9 +446,9 @@ and the collision term while the stall is already set, so no run can see it.
 Bad inputs
 ~~~~~~~~~~
 
-Each directed case was seen to fail on bad inputs. We built the final bench
-with Verilator outside sign-off for each of these sources, and ran each phase
-of ``collision`` and ``load_reset`` alone with no limit on reported errors:
+Each directed case was seen to fail on bad inputs. The final bench was built
+with Verilator outside sign-off for each of these sources, and each phase
+of ``collision`` and ``load_reset`` ran alone with no limit on reported errors:
 
 - Base: the base RTL, which stalls two edges at every write. The per-write
   check counted two stalled edges at each of its 32 writes.

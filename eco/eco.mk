@@ -9,6 +9,7 @@ ECO_VIEWS = $(ECO_BASE)/views
 ECO_LOG_DIR = $(ECO_BUILD)/logs
 ECO_REPORT_DIR = $(ECO_BUILD)/reports
 ECO_STAMP_DIR = $(ECO_BUILD)/stamps
+ECO_THREADS ?= 6
 
 .PHONY: eco_src eco_synth eco eco_signoff
 eco_src: $(ECO_SRC)/design.json
@@ -54,7 +55,7 @@ $(ECO_STAMP_DIR)/$(1): FORCE $(ECO_SRC)/design.json | $(filter $(ECO_BUILD)/% $(
 endef
 
 $(eval $(call eco_stamp,synth,$$(eco_rtl_files) flow/synth.tcl $(ECO_VIEWS)/$(SRAM).lib,$(LANES) $(SLOW_LIB) $(SYNTH_DONT_USE) $(CLOCK_PERIOD_PS)))
-$(eval $(call eco_stamp,eco,$(ECO_BASE)/6_final.odb $(ECO_BASE)/1_synth.v $(ECO_BUILD)/1_synth.v flow/eco.tcl $(COMMON) $(ECO_VIEWS)/$(SRAM).lib,$(ANTENNA_ROUNDS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
+$(eval $(call eco_stamp,eco,$(ECO_BASE)/6_final.odb $(ECO_BASE)/1_synth.v $(ECO_BASE)/reports/scan_chains.txt $(ECO_BUILD)/1_synth.v flow/eco.tcl flow/antenna_fix.tcl $(COMMON) $(ECO_VIEWS)/$(SRAM).lib,$(ANTENNA_ROUNDS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_MIN_ROUTING_LAYER) $(DONT_USE_CELLS) $(ECO_THREADS)))
 $(eval $(call eco_stamp,report,$(ECO_BUILD)/7_eco.odb flow/extract.tcl flow/report_final.tcl flow/reports.tcl $(COMMON),$(RCX_RULES_SLOW) $(RCX_RULES_FAST)))
 $(eval $(call eco_stamp,gds,$(ECO_BUILD)/7_eco.def flow/gds.py $(ECO_VIEWS)/$(SRAM).lef,$(TECH_LEF) $(CELL_LEF) $(CELL_GDS) $(SRAM_GDS) $(KLAYOUT_TECH)))
 
@@ -70,13 +71,13 @@ $(ECO_BUILD)/1_synth.v: $(ECO_STAMP_DIR)/synth
 # The run-time SRAM views and the base netlist are the base's own, so the
 # cone copy compares the ECO netlist with the netlist that the base database
 # was built from.
-eco_openroad = SRAM_LIB=$(ECO_VIEWS)/$(SRAM).lib SRAM_LEF=$(ECO_VIEWS)/$(SRAM).lef REPORT_DIR=$(ECO_REPORT_DIR) \
-    openroad -exit -no_init -no_splash -threads $(THREADS) -log $(ECO_LOG_DIR)/$(1).log flow/$(2).tcl
+eco_openroad = THREADS=$(ECO_THREADS) SRAM_LIB=$(ECO_VIEWS)/$(SRAM).lib SRAM_LEF=$(ECO_VIEWS)/$(SRAM).lef REPORT_DIR=$(ECO_REPORT_DIR) \
+    openroad -exit -no_init -no_splash -threads $(ECO_THREADS) -log $(ECO_LOG_DIR)/$(1).log flow/$(2).tcl
 
 $(ECO_BUILD)/7_eco.odb: $(ECO_STAMP_DIR)/eco
 	@mkdir -p $(ECO_LOG_DIR) $(ECO_REPORT_DIR)
 	IN_DB=$(ECO_BASE)/6_final.odb BASE_NETLIST=$(ECO_BASE)/1_synth.v ECO_NETLIST=$(ECO_BUILD)/1_synth.v \
-	    OUT_DB=$@.tmp FINAL_DEF=$(ECO_BUILD)/7_eco.def FINAL_NETLIST=$(ECO_BUILD)/7_eco.v \
+	    BASE_CHAINS_REPORT=$(ECO_BASE)/reports/scan_chains.txt OUT_DB=$@.tmp FINAL_DEF=$(ECO_BUILD)/7_eco.def FINAL_NETLIST=$(ECO_BUILD)/7_eco.v \
 	    FINAL_POWER_NETLIST=$(ECO_BUILD)/7_eco_power.v \
 	    $(call eco_openroad,eco,eco)
 	mv $@.tmp $@
@@ -103,8 +104,8 @@ $(ECO_BUILD)/7_eco.gds: $(ECO_STAMP_DIR)/gds $(ECO_REPORT_DIR)/eco_timing.txt
 # grid with the base database.
 eco_signoff: $(ECO_BUILD)/7_eco.gds
 	status=0; \
-	signoff run signoff/scc_eco.toml -j $(THREADS) --record || status=1; \
-	$(MAKE) scan_shift_sim SCAN_NETLIST=$(ECO_BUILD)/7_eco.v SCAN_CHAINS_REPORT=$(ECO_BASE)/reports/scan_chains.txt \
+	signoff run signoff/scc_eco.toml -j $(ECO_THREADS) --record || status=1; \
+	$(MAKE) scan_shift_sim SCAN_NETLIST=$(ECO_BUILD)/7_eco.v SCAN_CHAINS_REPORT=$(ECO_REPORT_DIR)/scan_chains.txt \
 	    CHECK_DIR=$(ECO_BUILD)/checks || status=1; \
 	$(MAKE) four_state_sim FOUR_STATE_DESIGN=$(ECO_SRC)/design.json CHECK_DIR=$(ECO_BUILD)/checks || status=1; \
 	FROZEN_DB=$(ECO_BASE)/6_final.odb $(MAKE) targets SRAM_LIB=$(ECO_VIEWS)/$(SRAM).lib \

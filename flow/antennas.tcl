@@ -11,17 +11,11 @@ set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 
 # ANTENNA REPAIR
 # Each round puts diodes on the nets that still break the rule and routes
-# them again. The count of each round goes to the report.
+# them again; what is left then gets the buffer fallback. The count of each
+# round goes to the report.
+source $::env(FLOW_DIR)/antenna_fix.tcl
 set report [open $::env(REPORT_DIR)/antennas.txt w]
-for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
-    set violations [check_antennas]
-    puts $report "round $round: $violations nets over the antenna ratio"
-    flush $report
-    if {$violations == 0} break
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
-    detailed_route -output_drc $::env(REPORT_DIR)/antennas_drc.rpt -verbose 1
-}
-puts $report "after repair: [check_antennas -report_file $::env(REPORT_DIR)/antennas.rpt] nets over the antenna ratio"
+antenna_repair $::env(ANTENNA_ROUNDS) $::env(REPORT_DIR)/antennas.rpt $::env(REPORT_DIR)/antennas_drc.rpt antennas $report
 close $report
 global_connect
 

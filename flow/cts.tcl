@@ -8,8 +8,9 @@ set block [ord::get_db_block]
 # Synthesis gives each enable one clock gate, and some gates clock registers
 # across 700 um, so their gated trees are three levels deep. A gate gets a
 # copy, with the same clock, enable and test enable, for each 250 um tile
-# that holds eight or more of its registers (smaller groups stay with the
-# largest), and each copy is placed at the middle of its registers.
+# that holds eight or more of its registers (a smaller group joins the
+# nearest of those tiles; joined to the largest, as in run signoff-3, a leaf
+# spanned 750 um), and each copy is placed at the middle of its registers.
 proc tile_groups {net output tile} {
     set groups {}
     foreach iterm [$net getITerms] {
@@ -23,11 +24,25 @@ proc tile_groups {net output tile} {
         expr {[llength [dict get $groups $b]] - [llength [dict get $groups $a]]}
     }} $groups] [dict keys $groups]]
     set largest [lindex $keys 0]
-    foreach key [lrange $keys 1 end] {
-        if {[llength [dict get $groups $key]] < 8} {
-            dict set groups $largest [concat [dict get $groups $largest] [dict get $groups $key]]
-            dict unset groups $key
+    set large {}
+    foreach key $keys {
+        if {$key eq $largest || [llength [dict get $groups $key]] >= 8} { lappend large $key }
+    }
+    foreach key $keys {
+        if {$key in $large} continue
+        lassign [split $key ,] x y
+        set nearest $largest
+        set best 1e9
+        foreach other $large {
+            lassign [split $other ,] ox oy
+            set distance [expr {abs($x - $ox) + abs($y - $oy)}]
+            if {$distance < $best} {
+                set best $distance
+                set nearest $other
+            }
         }
+        dict set groups $nearest [concat [dict get $groups $nearest] [dict get $groups $key]]
+        dict unset groups $key
     }
     return [list $largest $groups]
 }
@@ -103,6 +118,13 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length 800
 detailed_placement
+
+# Leaf and last-level nets that are too slow get one more level. A load
+# slew of 0.19 ns at the slow corner, estimated at placement, came to about
+# 0.125 ns at the typical corner after routing (run signoff-3's clock nets,
+# against the 150 ps limit); parts of at most 0.08 pF by estimate.
+source $::env(FLOW_DIR)/clock_split.tcl
+split_clock_nets 0.19 0.08 2.015e-4 sky130_fd_sc_hd__clkbuf_16 3
 
 # BALANCE
 # Port budgets follow the built tree, so the constraints are read again.

@@ -2,7 +2,11 @@ source $::env(FLOW_DIR)/load.tcl
 load_checkpoint $::env(IN_DB)
 set_thread_count $::env(THREADS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    -clock $::env(CLOCK_MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -197,6 +201,19 @@ set added 0
 set new_cells {}
 set new_nets {}
 set old_pins {}
+# The base turned every register into its scan twin before placement, and
+# synthesis of the ECO netlist gives plain registers, so a new register is
+# made as its twin. It is stitched into a chain once it has its place (SCAN
+# CHAINS below).
+proc scan_twin {cell name} {
+    set master [$::db findMaster $cell]
+    if {![$master isSequential] || [string match *dlclkp* $cell]} { return $cell }
+    if {![regsub {^sky130_fd_sc_hd__(df\w+)$} $cell {sky130_fd_sc_hd__s\1} twin] || [$::db findMaster $twin] eq "NULL"} {
+        error "new register $name is a $cell, which has no scan twin"
+    }
+    return $twin
+}
+
 proc realize {net} {
     if {[info exists ::realized($net)]} { return $::realized($net) }
     set signature [signature eco $net]
@@ -218,7 +235,7 @@ proc realize {net} {
     if {![info exists ::created($inst)]} {
         incr ::added
         set name [expr {[is_auto $inst] ? "eco_$::added" : [database_name $inst]}]
-        set ::created($inst) [odb::dbInst_create $::block [$::db findMaster $cell] $name]
+        set ::created($inst) [odb::dbInst_create $::block [$::db findMaster [scan_twin $cell $name]] $name]
         lappend ::new_cells $::created($inst)
         set fresh 1
     }
@@ -359,6 +376,13 @@ proc nearest_copy {net x y clocked} {
     return $best
 }
 
+# NEW REGISTERS
+set new_flops {}
+foreach inst $new_cells {
+    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} { lappend new_flops $inst }
+}
+puts "eco: [llength $new_flops] new registers, made as scan twins"
+
 # PLACEMENT
 # The new gates start at the mean place of the changed registers and move to
 # the mean of what they connect to. Only they are legalised: every other cell
@@ -413,80 +437,6 @@ for {set round 0} {$round < 20} {incr round} {
         }
     }
 }
-
-# LONG WIRES
-# A new load far from its driver gets a buf_12 beside it. The buffer's large
-# input gate keeps the long wire within the antenna ratio, which diodes do
-# not reach on a millimetre of met3 into a small gate. The longest wires are
-# buffered first, as far as the ECO's limit of 150 added cells allows, and
-# diodes protect the rest.
-set long_wire [expr {400 * [$block getDbUnitsPerMicron]}]
-set cell_limit 150
-set buffers 0
-proc place_of {inst} {
-    if {[info exists ::position($inst)]} { return $::position($inst) }
-    return [$inst getLocation]
-}
-
-proc distance {from to} {
-    return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
-}
-
-set far {}
-foreach entry $old_pins {
-    lassign $entry iterm net
-    set here [place_of [$iterm getInst]]
-    set length [distance [location_of [lindex [nearest_copy $net {*}$here 0] 0]] $here]
-    if {[[$iterm getMTerm] getName] ne "CLK" && $length > $long_wire} {
-        lappend far [list $length $iterm $net old]
-    }
-}
-foreach net $new_nets {
-    set from [place_of [[driver_of $net] getInst]]
-    foreach iterm [signal_loads $net] {
-        set length [distance $from [place_of [$iterm getInst]]]
-        if {$length > $long_wire} { lappend far [list $length $iterm $net new] }
-    }
-}
-foreach entry [lrange [lsort -integer -decreasing -index 0 $far] 0 [expr {$cell_limit - $added - 1}]] {
-    lassign $entry length iterm net kind
-    set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_12] eco_[incr added]]
-    set output [odb::dbNet_create $block eco_net_${added}_X]
-    [$buffer findITerm X] connect $output
-    # The buffer stands at the driver's end, so that it drives the long wire.
-    set position($buffer) [place_of [[driver_of $net] getInst]]
-    lappend new_cells $buffer
-    incr buffers
-    if {$kind eq "new"} {
-        $iterm disconnect
-        [$buffer findITerm A] connect $net
-    } else {
-        set index [lsearch -exact -index 0 $old_pins $iterm]
-        set old_pins [lreplace $old_pins $index $index [list [$buffer findITerm A] $net]]
-    }
-    $iterm connect $output
-}
-puts "eco: $buffers buffers on [llength $far] wires over [expr {$long_wire / [$block getDbUnitsPerMicron]}] um"
-
-# DRIVE STRENGTH
-# Synthesis sized the copied gates for a cone inside one unit, and here some
-# of them drive wires of up to 1 mm to the stall register and clu_ready. Each
-# copied gate takes its drive strength 4, or the largest below it, before it
-# is legalised.
-set upsized 0
-foreach inst $new_cells {
-    set name [[$inst getMaster] getName]
-    if {[[$inst getMaster] isSequential] || ![regexp {^(sky130_fd_sc_hd__.*)_(\d+)$} $name -> base size]} continue
-    foreach strength {4 2} {
-        set stronger [$db findMaster ${base}_$strength]
-        if {$stronger ne "NULL" && $strength > $size} {
-            $inst swapMaster $stronger
-            incr upsized
-            break
-        }
-    }
-}
-puts "eco: $upsized copied gates set to drive strength 4 or 2"
 
 foreach inst $new_cells {
     $inst setLocation {*}$position($inst)
@@ -570,6 +520,181 @@ while {[llength $pending]} {
     odb::dbNet_destroy $net
 }
 
+# SCAN CHAINS
+# Each new register goes into the chain in front of the nearest chained
+# register on its own clock leaf, which is not the first of its chain: it
+# takes that register's scan input, and passes its own output on. Both then
+# share one leaf, so the new shift path has no skew. The chains are traced
+# again from the scan inputs, and their report takes the new lengths.
+proc scan_driver {net} {
+    # The cell behind a net, through buffers and inverters, or "" at a port.
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        if {![regexp {__(buf|clkbuf|inv|clkinv|dlygate\w*|clkdlybuf\w*)_\d+$} [[$inst getMaster] getName]]} {
+            return $inst
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+proc scan_loads {net} {
+    # Scan inputs and scan-out ports reached from a net through buffers.
+    set found {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending next]
+        foreach bterm [$next getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName]] }
+        }
+        foreach iterm [signal_loads $next] {
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SCD"} {
+                lappend found [list flop $inst]
+            } elseif {[regexp {__(buf|clkbuf|inv|clkinv|dlygate\w*|clkdlybuf\w*)_\d+$} [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]
+                if {$output ne "NULL"} { lappend pending $output }
+            }
+        }
+    }
+    return $found
+}
+
+set spliced 0
+foreach flop $new_flops {
+    set leaf [[$flop findITerm CLK] getNet]
+    lassign [$flop getLocation] x y
+    set best ""
+    foreach iterm [$leaf getITerms] {
+        set other [$iterm getInst]
+        if {$other eq $flop || [[$iterm getMTerm] getName] ne "CLK" || [lsearch -exact $new_flops $other] >= 0} continue
+        set scd [$other findITerm SCD]
+        if {$scd eq "NULL" || [$scd getNet] eq "NULL"} continue
+        set previous [scan_driver [$scd getNet]]
+        if {$previous eq "" || [$previous findITerm SCD] eq "NULL"} continue
+        lassign [$other getLocation] ox oy
+        set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+        if {$best eq "" || $distance < [lindex $best 1]} { set best [list $other $distance] }
+    }
+    if {$best eq ""} { error "new register [$flop getName]: no chained register on its clock leaf" }
+    set next [lindex $best 0]
+    set scan_in [[$next findITerm SCD] getNet]
+    set q [[$flop findITerm Q] getNet]
+    if {$q eq "NULL"} { error "new register [$flop getName] drives no net" }
+    [$flop findITerm SCD] connect $scan_in
+    [$flop findITerm SCE] connect [[$next findITerm SCE] getNet]
+    [$next findITerm SCD] disconnect
+    [$next findITerm SCD] connect $q
+    foreach net [list $scan_in $q [[$next findITerm SCE] getNet]] {
+        dict set touched [$net getName] $net
+    }
+    puts $report [format "scan      %-50s in front of %s" [$flop getName] [$next getName]]
+    incr spliced
+}
+
+set chain_report [open $::env(REPORT_DIR)/scan_chains.txt w]
+set base_chains [open $::env(BASE_CHAINS_REPORT) r]
+set chained 0
+while {[gets $base_chains line] >= 0} {
+    if {![regexp {^chain (\d+)\s+(\S+)\s+\d+ flops} $line -> chain clock]} {
+        error "cannot read line of $::env(BASE_CHAINS_REPORT): $line"
+    }
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set members {}
+    while {1} {
+        set loads [scan_loads $net]
+        if {[llength $loads] != 1} {
+            error "chain $chain: [llength $loads] scan loads after [llength $members] registers"
+        }
+        lassign [lindex $loads 0] kind what
+        if {$kind eq "port"} {
+            if {$what ne "scan_out\[$chain\]"} { error "chain $chain ends at $what" }
+            break
+        }
+        lappend members [$what getName]
+        set net [[$what findITerm Q] getNet]
+    }
+    incr chained [llength $members]
+    puts $chain_report [format "chain %d  %-10s %5d flops  first %s  last %s" $chain $clock [llength $members] \
+        [lindex $members 0] [lindex $members end]]
+}
+close $base_chains
+close $chain_report
+puts "eco: $spliced new registers stitched into the chains, $chained registers in all chains"
+
+# TIMING REPAIR
+# Synthesis sized the copied gates for a cone inside one unit, and here they
+# drive wires of up to 1 mm between the macro field's pins, the stall
+# register and clu_ready: in run eco-0, copied a2111oi_0 and mux2i_1 gates
+# and a base inv_1 with a new load 1 mm away left -13.8 ns at the slow
+# corner. Slew, capacitance and setup are therefore repaired on parasitics
+# estimated from the placement, which puts buffers on the long wires and
+# sizes the gates on the failing paths. The base meets timing with margin,
+# so repair works on the new paths. Cells that repair left as they were stay
+# locked while its buffers and resized cells are legalised.
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+# Repair may buffer only the new nets and the old nets that gained or lost
+# a load: in a trial on run signoff-3's database, repair of every net put
+# 93 buffers in, more than the ECO's limit of cells allows next to the 58
+# copied gates. Every other net is marked dont_touch until repair is done.
+set free [dict create]
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} { dict set free [$net getName] 1 }
+    }
+}
+foreach name [dict keys $touched] { dict set free $name 1 }
+set held {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [dict exists $free [$net getName]] || [$net isDoNotTouch]} continue
+    $net setDoNotTouch 1
+    lappend held $net
+}
+puts "eco: [dict size $free] nets open to repair, [llength $held] held"
+# Without a wire length limit, since on the 45 taps over 800 um a buffer
+# each would pass the limit of cells too; slew and capacitance still hold.
+estimate_parasitics -placement
+repair_design
+# Buffers of the base are kept: a removed cell counts against the frozen
+# placement.
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -skip_buffer_removal
+foreach net $held {
+    $net setDoNotTouch 0
+}
+set locked {}
+set repaired 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name]
+        && [dict get $masters $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    } else {
+        incr repaired
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] $net }
+        }
+    }
+}
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+puts "eco: timing repair added or resized $repaired cells"
+report_worst_slack -max
+report_worst_slack -min
+
 # ROUTING
 # The new nets, the old nets with new loads and those that lost one are
 # routed again, and nothing else.
@@ -579,7 +704,12 @@ foreach inst $new_cells {
         if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] $net }
     }
 }
-foreach {name net} $touched {
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        dict unset touched $name
+        continue
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
@@ -597,18 +727,12 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
-    set antennas [check_antennas]
-    puts "eco: antenna round $round, $antennas nets over the antenna ratio"
-    if {$antennas == 0} break
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
-    detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -verbose 1
-    global_connect
-}
+source $::env(FLOW_DIR)/antenna_fix.tcl
+set antennas [antenna_repair $::env(ANTENNA_ROUNDS) $::env(REPORT_DIR)/eco_antennas.rpt \
+    $::env(REPORT_DIR)/eco_drc.rpt eco]
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
-set antennas [check_antennas -report_file $::env(REPORT_DIR)/eco_antennas.rpt]
 
 # FILL
 # The padding is only kept while cells are legalised. The base filled and

@@ -93,15 +93,8 @@ detailed_route -output_drc $::env(REPORT_DIR)/eco_timing_drc.rpt -verbose 1
 global_connect
 
 # Rerouted nets can break the antenna rule again.
-for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
-    set antennas [check_antennas]
-    puts "eco_timing: antenna round $round, $antennas nets over the antenna ratio"
-    if {$antennas == 0} break
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
-    detailed_route -output_drc $::env(REPORT_DIR)/eco_timing_drc.rpt -verbose 1
-    global_connect
-}
-set antennas [check_antennas -report_file $::env(REPORT_DIR)/eco_timing_antennas.rpt]
-puts "eco_timing: $antennas nets over the antenna ratio after repair"
+source $::env(FLOW_DIR)/antenna_fix.tcl
+antenna_repair $::env(ANTENNA_ROUNDS) $::env(REPORT_DIR)/eco_timing_antennas.rpt \
+    $::env(REPORT_DIR)/eco_timing_drc.rpt eco_timing
 
 write_db $::env(OUT_DB)

@@ -43,7 +43,7 @@ corner.
 Trials
 ------
 
-We built the tree on the same database in six ways and timed it without
+The tree was built on the same database in six ways and timed without
 repair. ``repair_clock_nets`` buffers the port wire only when its wire limit
 is set. At 300 um it also buffered every long branch and made the trees
 deeper. At 800 um it buffered the port wire and six long segments only.

@@ -94,7 +94,7 @@ out smaller than planned.
 Four lanes give 46,661 cells, closer to the expected 38,000 than the 64,232
 of eight lanes. Four lanes also take 16 cycles a point, which is 5.01 M
 points/s, and 32 cycles of latency. The block's targets are 10.02 M points/s
-and 24 cycles, so we keep eight lanes and correct the planned size to about
+and 24 cycles, so eight lanes stay and the planned size is corrected to about
 64,000 cells instead of cutting the design. The specification's size limit
 for sign-off is 76,000 cells (twice the 38,000 estimate), and its size check
 allows 1.5 times that, so 64,232 is within it.
