@@ -177,20 +177,27 @@ redo-floorplan:
 .PHONY: redo-synth redo-floorplan
 
 # HAND-OFF VIEWS
-# GDS, abstract LEF, Liberty models of both corners, netlists, SPEF of both
-# corners and the functional SDC of a routed database, in one folder:
-# $(1) name of the stamp, $(2) database, $(3) its file names without suffix
-# (for the SPEF, DEF, netlists and GDS), $(4) folder.
+# GDS, abstract LEF, Liberty models of the three corners, netlists, SPEF of
+# the three corners and the SDC of both modes of a routed database, in one
+# folder: $(1) name of the stamp, $(2) database, $(3) its file names without
+# suffix (for the SPEF, DEF, netlists and GDS), $(4) folder. The typical
+# corner's parasitics are extracted here with the nominal rules, since the
+# flow itself times only the slow and fast corners.
 define handoff
-$$(eval $$(call stamp,$(1),$(2) $(3)_slow.spef $(3)_fast.spef flow/views.tcl $$(FUNC_SDC) $$(SRAM_LIB),$$(SLOW_LIB) $$(FAST_LIB)))
+$$(eval $$(call stamp,$(1),$(2) $(3)_slow.spef $(3)_fast.spef flow/views.tcl flow/extract.tcl $$(FUNC_SDC) $$(SHIFT_SDC) $$(SRAM_LIB),$$(SLOW_LIB) $$(TYPICAL_LIB) $$(FAST_LIB) $$(RCX_RULES_TYPICAL)))
 $(4)/$$(DESIGN_TOP).lef: $$(STAMP_DIR)/$(1) $(3).gds
 	@mkdir -p $(4) $$(LOG_DIR)
-	for corner in slow fast; do \
-	    IN_DB=$(2) SPEF=$(3)_$$$$corner.spef VIEW_CORNER=$$$$corner VIEW_NAME=$$(DESIGN_TOP) VIEW_DIR=$(4) \
+	$$(call extract,$(2),$$(RCX_RULES_TYPICAL),$(3)_typical.spef)
+	for view in slow:SLOW_LIB:ss_100C_1v60 typical:TYPICAL_LIB:tt_025C_1v80 fast:FAST_LIB:ff_n40C_1v95; do \
+	    corner=$$$${view%%:*}; rest=$$$${view#*:}; variable=$$$${rest%%:*}; \
+	    IN_DB=$(2) SPEF=$(3)_$$$$corner.spef VIEW_CORNER=$$$$corner VIEW_LIB=$$$$(printenv $$$$variable) \
+	        VIEW_LIB_CORNER=$$$${rest#*:} VIEW_NAME=$$(DESIGN_TOP) VIEW_DIR=$(4) \
 	        openroad -exit -no_init -no_splash -threads $$(THREADS) -log $$(LOG_DIR)/$(1)_$$$$corner.log \
 	        flow/views.tcl || exit 1; \
 	done
-	cp $(3).gds $(3).v $(3)_power.v $(3)_slow.spef $(3)_fast.spef $(4)/
+	cp $(3).gds $(3).v $(3)_power.v $(3)_slow.spef $(3)_typical.spef $(3)_fast.spef $(4)/
+	cp $$(FUNC_SDC) $(4)/$$(DESIGN_TOP)_func.sdc
+	cp $$(SHIFT_SDC) $(4)/$$(DESIGN_TOP)_shift.sdc
 endef
 
 $(eval $(call handoff,views,$(BUILD)/6_final.odb,$(BUILD)/6_final,$(BUILD)/handoff))

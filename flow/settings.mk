@@ -10,6 +10,7 @@ export TECH_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 export CELL_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 export SLOW_LIB = $(LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
 export FAST_LIB = $(LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+export TYPICAL_LIB = $(LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
 SRAM_LEF_KIT = $(SRAM_DIR)/lef/$(SRAM).lef
 SRAM_LIB_KIT = $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib
 
@@ -47,6 +48,7 @@ export ANTENNA_ROUNDS = 3
 # the fast one, as sign-off extracts them.
 export RCX_RULES_SLOW = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 export RCX_RULES_FAST = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+export RCX_RULES_TYPICAL = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
 
 # GDS
 export PYTHON_EXE ?= /opt/eda/bin/python3
