@@ -46,6 +46,35 @@ read_spef -corner fast $::env(FAST_SPEF)
 # a net that this repair splits has no parasitics until the next extraction.
 set_dont_use {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__buf_2}
 repair_design -slew_margin 10 -cap_margin 10
+
+# On extracted parasitics repair only resizes, and it can leave a driver
+# whose wire dominates: in a trial on signoff-3's placed database a buf_4 at
+# a channel mouth drove 900 um to the din0[29] pins of banks 5 and 6, which
+# read 1.078 ns at ss against the 1 ns limit after both repairs. A driver of
+# a pin still over 0.9 ns takes the strongest size of its cell.
+set strengthened 0
+foreach net [get_nets -hierarchical *] {
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} continue
+    set slow 0
+    foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        if {[get_property $load slew_max] > 0.9} { set slow 1; break }
+    }
+    if {!$slow} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(sky130_fd_sc_hd__\w+?)_(\d+)$} $name -> base size]} continue
+    foreach strength {16 12 8 6} {
+        set master [[ord::get_db] findMaster ${base}_$strength]
+        if {$master ne "NULL" && $strength > $size} {
+            puts "eco_timing: [$inst getName] $name to ${base}_$strength for a load over 0.9 ns"
+            $inst swapMaster $master
+            incr strengthened
+            break
+        }
+    }
+}
+puts "eco_timing: $strengthened drivers strengthened"
 repair_timing -setup -repair_tns 100 -setup_margin 0.1
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
 
