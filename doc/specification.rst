@@ -684,6 +684,14 @@ driver is nearest.
   of 150 added cells. Base buffers are never removed.
 - Only the changed nets are routed again. Antennas are repaired in rounds as
   in the base flow (*Antenna repair*), with every cell locked.
+- The routed ECO is then extracted, one corner a session, and its drivers
+  are resized on those parasitics (``flow/eco_repair.tcl``). The antenna
+  rounds put hundreds of diodes on the long new loads, and in run eco-1 the
+  loop from the stall register through the pin multiplexers and the compare
+  back to its own input read -0.298 ns at ss after routing, against +0.15 ns
+  estimated at placement. A driver of a pin over 0.9 ns takes the strongest
+  size of its cell, setup is repaired by sizing alone, and the nets of the
+  resized cells are routed again, followed by the antenna rounds.
 - Macros, ports, the clock tree and the power grid are frozen: sign-off's
   ``[frozen]`` table compares ports, clock tree, pins, pin order, outline and
   met5, and the target script compares the macros' places and the met1 and
@@ -861,6 +869,13 @@ across 0.45 mm to 1.6 mm and 8 to 47 antenna diodes. The other 7 were weak
 register, multiplexer and xnor outputs over 0.24 mm to 0.69 mm. With the slow
 figures, a wire of 800 um driven by a buf_4 reaches about 0.5 ns of slew at
 its far end, so every repair of slew also splits nets longer than 800 um.
+
+The timing ECO on the routed block repairs slew twice, on placement estimates
+and then on the extracted parasitics. The second repair only resizes, and in
+run flow-2 it left a channel-mouth buf_4 over 0.163 pF of wire with two SRAM
+data pins at 1.078 ns. After both repairs, the driver of any pin still over
+0.9 ns (90% of the limit, on the extracted parasitics) takes the strongest
+size of its cell, and its nets are routed again with the other changes.
 
 Floorplan
 ---------

@@ -56,6 +56,7 @@ endef
 
 $(eval $(call eco_stamp,synth,$$(eco_rtl_files) flow/synth.tcl $(ECO_VIEWS)/$(SRAM).lib,$(LANES) $(SLOW_LIB) $(SYNTH_DONT_USE) $(CLOCK_PERIOD_PS)))
 $(eval $(call eco_stamp,eco,$(ECO_BASE)/6_final.odb $(ECO_BASE)/1_synth.v $(ECO_BASE)/reports/scan_chains.txt $(ECO_BUILD)/1_synth.v flow/eco.tcl flow/antenna_fix.tcl $(COMMON) $(ECO_VIEWS)/$(SRAM).lib,$(ANTENNA_ROUNDS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_MIN_ROUTING_LAYER) $(DONT_USE_CELLS) $(ECO_THREADS)))
+$(eval $(call eco_stamp,eco_repair,$(ECO_BUILD)/7_1_eco.odb flow/eco_repair.tcl flow/extract.tcl flow/antenna_fix.tcl $(COMMON) $(ECO_VIEWS)/$(SRAM).lib,$(ANTENNA_ROUNDS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_MIN_ROUTING_LAYER) $(DONT_USE_CELLS) $(ECO_THREADS) $(RCX_RULES_SLOW) $(RCX_RULES_FAST)))
 $(eval $(call eco_stamp,report,$(ECO_BUILD)/7_eco.odb flow/extract.tcl flow/report_final.tcl flow/reports.tcl $(COMMON),$(RCX_RULES_SLOW) $(RCX_RULES_FAST)))
 $(eval $(call eco_stamp,gds,$(ECO_BUILD)/7_eco.def flow/gds.py $(ECO_VIEWS)/$(SRAM).lef,$(TECH_LEF) $(CELL_LEF) $(CELL_GDS) $(SRAM_GDS) $(KLAYOUT_TECH)))
 
@@ -74,12 +75,26 @@ $(ECO_BUILD)/1_synth.v: $(ECO_STAMP_DIR)/synth
 eco_openroad = THREADS=$(ECO_THREADS) SRAM_LIB=$(ECO_VIEWS)/$(SRAM).lib SRAM_LEF=$(ECO_VIEWS)/$(SRAM).lef REPORT_DIR=$(ECO_REPORT_DIR) \
     openroad -exit -no_init -no_splash -threads $(ECO_THREADS) -log $(ECO_LOG_DIR)/$(1).log flow/$(2).tcl
 
-$(ECO_BUILD)/7_eco.odb: $(ECO_STAMP_DIR)/eco
+$(ECO_BUILD)/7_1_eco.odb: $(ECO_STAMP_DIR)/eco
 	@mkdir -p $(ECO_LOG_DIR) $(ECO_REPORT_DIR)
 	IN_DB=$(ECO_BASE)/6_final.odb BASE_NETLIST=$(ECO_BASE)/1_synth.v ECO_NETLIST=$(ECO_BUILD)/1_synth.v \
-	    BASE_CHAINS_REPORT=$(ECO_BASE)/reports/scan_chains.txt OUT_DB=$@.tmp FINAL_DEF=$(ECO_BUILD)/7_eco.def FINAL_NETLIST=$(ECO_BUILD)/7_eco.v \
-	    FINAL_POWER_NETLIST=$(ECO_BUILD)/7_eco_power.v \
+	    BASE_CHAINS_REPORT=$(ECO_BASE)/reports/scan_chains.txt OUT_DB=$@.tmp FINAL_DEF=$(ECO_BUILD)/7_1_eco.def \
+	    FINAL_NETLIST=$(ECO_BUILD)/7_1_eco.v FINAL_POWER_NETLIST=$(ECO_BUILD)/7_1_eco_power.v \
 	    $(call eco_openroad,eco,eco)
+	mv $@.tmp $@
+
+# TIMING REPAIR
+# The routed ECO is extracted, one corner a session, and its drivers are
+# resized on those parasitics (flow/eco_repair.tcl).
+$(ECO_BUILD)/7_eco.odb: $(ECO_STAMP_DIR)/eco_repair
+	IN_DB=$(ECO_BUILD)/7_1_eco.odb RCX_FILE=$(RCX_RULES_SLOW) SPEF_OUT=$(ECO_BUILD)/7_1_eco_slow.spef \
+	    $(call eco_openroad,extract_7_1_slow,extract)
+	IN_DB=$(ECO_BUILD)/7_1_eco.odb RCX_FILE=$(RCX_RULES_FAST) SPEF_OUT=$(ECO_BUILD)/7_1_eco_fast.spef \
+	    $(call eco_openroad,extract_7_1_fast,extract)
+	IN_DB=$(ECO_BUILD)/7_1_eco.odb SLOW_SPEF=$(ECO_BUILD)/7_1_eco_slow.spef FAST_SPEF=$(ECO_BUILD)/7_1_eco_fast.spef \
+	    BASE_CELLS=$(ECO_REPORT_DIR)/eco_base_cells.txt OUT_DB=$@.tmp FINAL_DEF=$(ECO_BUILD)/7_eco.def \
+	    FINAL_NETLIST=$(ECO_BUILD)/7_eco.v FINAL_POWER_NETLIST=$(ECO_BUILD)/7_eco_power.v \
+	    $(call eco_openroad,eco_repair,eco_repair)
 	mv $@.tmp $@
 $(ECO_BUILD)/7_eco.def $(ECO_BUILD)/7_eco.v $(ECO_BUILD)/7_eco_power.v: $(ECO_BUILD)/7_eco.odb
 

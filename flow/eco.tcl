@@ -173,6 +173,11 @@ foreach inst [$block getInsts] {
     if {[string match *__fill_* [[$inst getMaster] getName]]} continue
     dict set before [$inst getName] [list [$inst getLocation] [$inst getOrient]]
 }
+set base_cells [open $::env(REPORT_DIR)/eco_base_cells.txt w]
+dict for {name place} $before {
+    puts $base_cells [list $name {*}$place]
+}
+close $base_cells
 remove_fillers
 global_route -start_incremental
 
