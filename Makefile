@@ -26,7 +26,7 @@ VIEWS = $(SRAM_LEF) $(SRAM_LIB)
 COMMON = flow/load.tcl flow/rc.tcl $(FUNC_SDC)
 KIT = $(TECH_LEF) $(CELL_LEF) $(SLOW_LIB) $(FAST_LIB)
 
-.PHONY: all synth floorplan place_global check_place place cts route_global route_detail antennas eco_timing final gds \
+.PHONY: all eco_room synth floorplan place_global check_place place cts route_global route_detail antennas eco_timing final gds \
     check_floorplan layout_png clean_flow FORCE
 all: gds
 
@@ -208,6 +208,13 @@ views: $(BUILD)/handoff/$(DESIGN_TOP).lef $(BUILD)/6_final.gds
 check_floorplan: $(BUILD)/3_2_scan_chains.odb
 	PLACED_DB=$< FLOORPLAN_DB=$(BUILD)/2_1_floorplan.odb \
 	    openroad -exit -no_init -no_splash -log $(LOG_DIR)/check_floorplan.log scripts/check_floorplan.tcl
+
+# Setup slack at ss on the inputs that the ECO revision's compare reads or
+# feeds (stall and clu_ready registers, port-1 address and select pins of the
+# SRAMs), on the final database with its extracted parasitics.
+eco_room: $(BUILD)/6_final.odb
+	IN_DB=$< SLOW_SPEF=$(BUILD)/6_final_slow.spef FAST_SPEF=$(BUILD)/6_final_fast.spef \
+	    openroad -exit -no_init -no_splash -log $(LOG_DIR)/eco_room.log scripts/eco_room.tcl
 
 layout_png: $(BUILD)/3_place.odb
 	openroad -python -no_splash scripts/layout_png.py $< $(BUILD)/layout.png 800
