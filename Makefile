@@ -67,8 +67,8 @@ $(SRAM_LEF): $(SRAM_LEF_KIT)
 define stamp
 $(STAMP_DIR)/$(1): FORCE | $(filter $(BUILD)/%,$(2))
 	@mkdir -p $$(@D)
-	@{ echo '$(3)'; sha256sum $(2); } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$.new; { echo '$(3)'; sha256sum $(2); } | sha256sum > $$$$new; \
+	    if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 $(eval $(call stamp,synth,$(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl $(SRAM_LIB),$(LANES) $(SLOW_LIB) $(SYNTH_DONT_USE) $(CLOCK_PERIOD_PS)))

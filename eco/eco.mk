@@ -50,8 +50,8 @@ eco_rtl_files = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(s
 define eco_stamp
 $(ECO_STAMP_DIR)/$(1): FORCE $(ECO_SRC)/design.json | $(filter $(ECO_BUILD)/% $(ECO_BASE)/%,$(2))
 	@mkdir -p $$(@D)
-	@{ echo '$(3)'; sha256sum $(2); } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$.new; { echo '$(3)'; sha256sum $(2); } | sha256sum > $$$$new; \
+	    if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 $(eval $(call eco_stamp,synth,$$(eco_rtl_files) flow/synth.tcl $(ECO_VIEWS)/$(SRAM).lib,$(LANES) $(SLOW_LIB) $(SYNTH_DONT_USE) $(CLOCK_PERIOD_PS)))

@@ -33,6 +33,6 @@ proc worst_setup {label pins} {
 }
 
 worst_setup "stall register D" [get_pins u_stall.stall_q/D]
-worst_setup "clu_ready register D" [get_pins u_front_end.clu_ready/D]
+worst_setup "clu_ready register D" [get_pins {u_front_end.clu_ready*/D}]
 worst_setup "SRAM addr1" [get_pins -hierarchical g_bank*.u_bank.u_sram/addr1*]
 worst_setup "SRAM csb1" [get_pins -hierarchical g_bank*.u_bank.u_sram/csb1]
