@@ -87,7 +87,7 @@ $(eval $(call stamp,route_global,$(BUILD)/4_cts.odb flow/route_global.tcl flow/r
 $(eval $(call stamp,route_detail,$(BUILD)/5_1_route_global.odb flow/route_detail.tcl $(COMMON),$(THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_MIN_ROUTING_LAYER)))
 $(eval $(call stamp,antennas,$(BUILD)/5_2_route_detail.odb flow/antennas.tcl flow/antenna_fix.tcl $(COMMON),$(THREADS) $(ANTENNA_ROUNDS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_MIN_ROUTING_LAYER)))
 $(eval $(call stamp,eco_timing,$(BUILD)/5_3_antennas.odb flow/extract.tcl flow/eco_timing.tcl flow/antenna_fix.tcl flow/reports.tcl $(COMMON),$(THREADS) $(ANTENNA_ROUNDS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_MIN_ROUTING_LAYER) $(RCX_RULES_SLOW) $(RCX_RULES_FAST)))
-$(eval $(call stamp,finish,$(BUILD)/5_4_eco_timing.odb flow/finish.tcl flow/extract.tcl flow/report_final.tcl flow/reports.tcl $(COMMON),$(RCX_RULES_SLOW) $(RCX_RULES_FAST)))
+$(eval $(call stamp,finish,$(BUILD)/5_4_eco_timing.odb flow/finish.tcl flow/antenna_fix.tcl flow/antenna_wire.tcl flow/extract.tcl flow/report_final.tcl flow/reports.tcl $(COMMON),$(THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_MIN_ROUTING_LAYER) $(RCX_RULES_SLOW) $(RCX_RULES_FAST)))
 $(eval $(call stamp,gds,$(BUILD)/6_final.def flow/gds.py $(SRAM_LEF),$(TECH_LEF) $(CELL_LEF) $(CELL_GDS) $(SRAM_GDS) $(KLAYOUT_TECH)))
 
 # STAGES

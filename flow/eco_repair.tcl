@@ -102,6 +102,11 @@ foreach inst [$block getInsts] {
 source $::env(FLOW_DIR)/antenna_fix.tcl
 set antennas [antenna_repair $::env(ANTENNA_ROUNDS) $::env(REPORT_DIR)/eco_antennas.rpt \
     $::env(REPORT_DIR)/eco_repair_drc.rpt eco_repair]
+if {$antennas > 0} {
+    source $::env(FLOW_DIR)/antenna_wire.tcl
+    set antennas [antenna_wire_repair $::env(REPORT_DIR)/eco_antennas.rpt \
+        $::env(REPORT_DIR)/eco_repair_drc.rpt eco_repair]
+}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
