@@ -710,6 +710,17 @@ on a met2 jumper beside the pin. Such a gate gets a buf_4 beside it, the long
 wire then ends at the buffer's input, and two more rounds of diodes follow.
 On signoff-3's database this left no net over the ratio.
 
+A net can still break the rule after the fallback, at the fallback's own
+gate or at a gate that is itself a buffer, when its long wire runs on the
+lower layer all the way to the gate and the diodes beside the gate are
+joined to it through an upper layer: in run signoff-4, ``net29505`` ran
+719 um on met1 along the channel between two macro rows into the buffer
+``mouth_189411`` (ratio 2,043.25 against 400). The final stage, and the
+ECO's last repair, therefore check the antennas of the whole block once
+more, and a net still over the ratio gets diodes under its long straight
+segments, one every 150 um, so that the router joins each diode to the wire
+above it, and the net is routed again (``flow/antenna_wire.tcl``).
+
 Size
 ----
 

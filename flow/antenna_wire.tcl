@@ -85,8 +85,11 @@ proc antenna_wire_diodes {pins diode} {
             odb::dbWire_destroy $wire
         }
     }
+    # The padding holds only while the diodes are legalised: the rows are
+    # filled and checked without it.
     set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
     detailed_placement
+    set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 0 -right 0
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
