@@ -137,8 +137,9 @@ Review of the routed block
 
 The scripts, records, pictures and reports of sign-off run signoff-2 were
 read against the requirements, without running anything. The findings and
-what was done about each follow. The closing run is ``signoff-3``
-(``runs/signoff-3.rst``).
+what was done about each follow. The closing runs are ``signoff-3``
+(``runs/signoff-3.rst``), ``signoff-4`` and ``signoff-5``
+(``runs/signoff-4.rst``, ``runs/signoff-5.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -160,7 +161,7 @@ what was done about each follow. The closing run is ``signoff-3``
        also gives each output pin ``ANTENNADIFFAREA 0.5``, because without a
        diffusion the router put 11 diodes on one read data net (run flow-1).
        Values and reasons in the specification, *Memories and grid*.
-     - ``signoff-3``: the flow's antenna rounds (877, 93, 6 nets, then 20, 2, 1 in the timing ECO) and sign-off's ``antenna`` check with the copy, which fails on one scan input net (``signoff/pending``)
+     - ``signoff-3``: sign-off's ``antenna`` check with the copy fails on one scan input net; ``signoff-4``: the buffer fallback clears it, and one long met1 net into a buffer fails; ``signoff-5``: with diodes under long wires in the final stage, ``antenna`` passes (1 of 1)
    * - C2
      - The clock trees were padded to a late target: ``clk`` at 5.73 ns mean
        at the tree stage, 5.47 ns of latency and 0.93 ns of register skew in
@@ -177,14 +178,14 @@ what was done about each follow. The closing run is ``signoff-3``
        trunk with a spacing rule were tried: the tree builder builds no tree
        below a buffer placed ahead of it (CTS-0105), and a double-spacing
        rule stopped incremental global routing (GRT-0183).
-     - ``cts-1``; ``signoff-3``: ``clock_latency_ns`` 5.04 against 5.47, ``clock_skew_ns`` 1.21 against 0.93, so the latency target is met only in part and the spread is worse (``signoff/pending``)
+     - ``cts-1``; ``signoff-3``: ``clock_latency_ns`` 5.04 against 5.47, ``clock_skew_ns`` 1.21 against 0.93; ``signoff-5`` (clock nets split by estimated slew, run ``flow-2``): 5.02 ns and 0.89 ns, and the target script reads 4.639 to 5.528 ns and a spread of 0.889 ns at ss against 5.5 and 0.7 ns, met at ff. The targets at ss stay open after three attempts (``signoff/pending``)
    * - C3
      - 20 register clock pins at 158.6 ps of slew at tt against 150 ps
        (``clocks``), from leaf nets that reach far sinks.
      - serious
      - Leaves of at most 12 sinks within 30 um, all driven by clkbuf_16, in
        the tree stage. No clock repair after routing.
-     - ``signoff-3``: ``clocks`` fails with 230.5 ps on 58 pins, worse than before, because leaves below the gate copies span up to 200 um (``signoff/pending``)
+     - ``signoff-3``: ``clocks`` fails with 230.5 ps on 58 pins, because leaves below the gate copies span up to 200 um; ``flow-2`` and ``signoff-5``: clock nets split by estimated slew after the tree and gate copy groups joined to the nearest tile, ``clocks`` passes with 120.71 ps
    * - C4
      - 572 pins over 1 ns of slew at ss (``electrical``).
      - serious
@@ -196,27 +197,27 @@ what was done about each follow. The closing run is ``signoff-3``
        misses led to the drain area on SRAM outputs, ties placed at their
        pins, and a second slew repair on the extracted parasitics in the
        timing ECO.
-     - ``flow-1`` (572 pins to 24 in the flow's report); ``signoff-3``: ``electrical`` passes, 19 of 19 items
+     - ``flow-1`` (572 pins to 24 in the flow's report); ``signoff-3`` and ``signoff-5``: ``electrical`` passes, 19 of 19 items
    * - C5
      - ``rst_n`` reached every clock-gate enable with half a period: +0.021 ns
        in sign-off and -0.036 ns in the flow's report.
      - serious
      - A register stage behind ``rst_n`` in each unit (specification, *Reset
        distribution*), reviewed in cases T1 to T7 below.
-     - ``signoff-3``: setup at ss +0.402 ns, and ``rst_n`` is no longer on the worst path
+     - ``signoff-3``: setup at ss +0.402 ns, ``signoff-5``: +0.386 ns, and ``rst_n`` is no longer on the worst path
    * - C6
      - CI took 28 minutes on a clean clone, 18 of them in global placement.
      - minor
      - CI places without the timing-driven passes, whose two virtual repairs
        take most of that stage; its checks judge the floorplan, the
        constraints and the taps, not the timing.
-     - CI on a clean clone of 05c3311 (``.ci/run``, empty HOME): 4 passed, 0 failed in 232 s, global placement 63 s, with other runs on the machine
+     - CI on a clean clone of 05c3311 (``.ci/run``, empty HOME): 4 passed, 0 failed in 232 s, global placement 63 s, with other runs on the machine; on commit 534523a, 4 passed, 0 failed in 266 s
    * - C7
      - The picture in the README shows fill and straps, not the cells.
      - minor
      - ``scripts/layout_png.py`` leaves out fill, decap and taps and draws the
        signal routing faintly.
-     - picture of ``signoff-3`` in the README
+     - picture of ``signoff-5`` in the README
 
 Reset register stage
 --------------------

@@ -151,3 +151,33 @@ count of the kit's deck on the GDS.
      -
      - 760,725
      - ``eco-0.rst``
+   * - ``flow-2``
+     - ee9439a, on ``signoff-3``'s placed database
+     - GDS; sign-off's clocks, antenna, slack and electrical checks only
+     - 0.386
+     - 0
+     - 0.028
+     - 0
+     -
+     - 758,023
+     - ``flow-2.rst``
+   * - ``eco-1``
+     - ee9439a (script), on ``signoff-3``'s database
+     - functional ECO, routed; flow's report only, no sign-off
+     - -0.298
+     -
+     - 0.044
+     -
+     -
+     -
+     - ``eco-1.rst``
+   * - ``signoff-4``
+     - 534523a, clean clone
+     - GDS, whole sign-off run (FAIL: antenna); ECO branch stopped
+     - 0.386
+     - 0
+     - 0.031
+     - 0
+     - 0
+     - 758,118
+     - ``signoff-4.rst``
