@@ -32,31 +32,50 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-set strengthened 0
-foreach net [get_nets -hierarchical *] {
-    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
-    if {[llength $driver] != 1} continue
-    set slow 0
-    foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
-        if {[get_property $load slew_max] > 0.9} { set slow 1; break }
-    }
-    if {!$slow} continue
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-    set name [[$inst getMaster] getName]
-    if {![regexp {^(sky130_fd_sc_hd__\w+?)_(\d+)$} $name -> base size]} continue
-    foreach strength {16 12 8 6} {
-        set master [[ord::get_db] findMaster ${base}_$strength]
-        if {$master ne "NULL" && $strength > $size} {
-            puts "eco_repair: [$inst getName] $name to ${base}_$strength for a load over 0.9 ns"
-            $inst swapMaster $master
-            incr strengthened
-            break
+# STRONGER DRIVERS
+# A stronger driver loads the gate in front of it more: in run eco-2 the base
+# inv_1 of the replay multiplexers became inv_16, and their mux2i_1 drivers
+# then reached 1.76 ns. So the drivers are strengthened in rounds until no
+# pin is over 0.9 ns, and again after timing repair has resized.
+proc strengthen_slow_drivers {} {
+    set strengthened 0
+    foreach net [get_nets -hierarchical *] {
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {[llength $driver] != 1} continue
+        set slow [expr {[get_property $driver slew_max] > 0.9}]
+        foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+            if {$slow} break
+            if {[get_property $load slew_max] > 0.9} { set slow 1 }
+        }
+        if {!$slow} continue
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        set name [[$inst getMaster] getName]
+        if {![regexp {^(sky130_fd_sc_hd__\w+?)_(\d+)$} $name -> base size]} continue
+        foreach strength {16 12 8 6 4 3 2} {
+            set master [[ord::get_db] findMaster ${base}_$strength]
+            if {$master ne "NULL" && $strength > $size} {
+                puts "eco_repair: [$inst getName] $name to ${base}_$strength for a pin over 0.9 ns"
+                $inst swapMaster $master
+                incr strengthened
+                break
+            }
         }
     }
+    return $strengthened
 }
-puts "eco_repair: $strengthened drivers strengthened"
+
+proc strengthen_rounds {label} {
+    for {set round 1} {$round <= 4} {incr round} {
+        set count [strengthen_slow_drivers]
+        puts "eco_repair: $label round $round, $count drivers strengthened"
+        if {$count == 0} break
+    }
+}
+
+strengthen_rounds "before timing repair"
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal -skip_pin_swap
+strengthen_rounds "after timing repair"
 report_worst_slack -max
 report_worst_slack -min
 
