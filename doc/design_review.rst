@@ -386,8 +386,10 @@ covers each case.
        (``signoff-3``: +1.555 ns at its D, +6.219 ns at the ``addr1`` pins).
        ECO sign-off, setup at ss from ``u_stall.stall_q`` through the pin
        multiplexers to ``u_stall.stall_q`` and ``u_front_end.clu_ready``: run
-       ``eco-0`` misses by 13.848 ns, through weak copied gates (open, see
-       ``runs/eco-0.rst``).
+       ``eco-0`` missed by 13.848 ns through weak copied gates, and run
+       ``eco-3`` meets it with +0.041 ns after timing repair on the new nets
+       and driver sizing on the extracted routing (``signoff-5``: +1.563 ns at
+       the stall register's D before the ECO).
        ECO bench: all rows below on the changed term
    * - E2
      - The interface gives two figures for the base revision's stall at a grid

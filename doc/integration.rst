@@ -8,9 +8,12 @@ pair on met5 and two clocks from one source, ``clk`` at 80.16 MHz and
 the block and the logic band the south (the specification, *Floorplan*).
 Port behaviour is given in *Interface of the space-charge corrector*.
 
-Figures of the base revision come from run signoff-3 and those of the ECO
-revision from run eco-0. Neither revision is signed off (see *Revisions*),
-so the views can be used to plan the chip but not to sign it off.
+Figures of the base revision come from run signoff-5 and those of the ECO
+revision from run eco-3. The base revision passes sign-off in run signoff-5
+(SIGNOFF PASS, 29 checks), and ``make views`` wrote its hand-off views from
+that database (see *Hand-off views*). The ECO revision passes sign-off in run eco-3
+(SIGNOFF PASS, 30 checks), and ``make eco_views`` wrote its views (see
+*Revisions*).
 
 Pins
 ----
@@ -20,8 +23,8 @@ Every signal pin sits on the die edge, on met2 at the north and south edges
 wide, 0.8 um deep). In each row of the table the ports follow in the order
 given, bus bits rise with the coordinate, and the pitch is even, 0.92 um on
 met2 and 1.36 um on met3. The centres are those of the routed DEF of run
-signoff-3. The ECO revision keeps all pins and their order (frozen check of
-run eco-0).
+signoff-5. The frozen check of run eco-3 compares the pins of the ECO
+revision and their order with these, and passes (8 of 8 items).
 
 .. list-table::
    :header-rows: 1
@@ -63,9 +66,12 @@ The budgets are the specification's (*Interface budgets*). Each counts from
 the mean clock arrival at the block's registers. An input settles at its pin
 at most the budget after that edge, and the outside takes the budget from an
 output pin to its capturing register. The minimum delay is 0 ns. The slacks
-are the block's margins beyond the budgets in sign-off of run signoff-3, with
-a buf_4 driver and 10 fF on each port. The port slacks of run eco-0 lie
-within 0.03 ns of these.
+are the block's margins beyond the budgets, with a buf_4 driver and 10 fF on
+each port. They were measured with OpenSTA on the database, parasitics and
+constraints of the sign-off of run signoff-5, by running its timing script
+again with a query for each port group added. The worst slacks of those
+sessions equal those of the sign-off. The port slacks of the ECO
+revision were not measured port by port. Its worst slacks are in *Revisions*.
 
 .. list-table::
    :header-rows: 1
@@ -76,32 +82,32 @@ within 0.03 ns of these.
      - Hold slack at ff, in and out (ns)
    * - ``clu_*`` (west), ``clk``
      - 5.0
-     - +3.332, +4.905
-     - +0.095, +0.562
+     - +3.215, +5.031
+     - +0.085, +0.511
    * - ``pt_*`` (east), ``clk``
      - 5.6
-     - +1.792, +3.268
-     - +0.590, +0.393
+     - +1.577, +3.212
+     - +0.318, +0.461
    * - ``mon_in`` (north), ``mon_out`` (south), ``clk``
      - 6.2
-     - +1.036, +3.906
-     - +0.654, +0.246
+     - +0.987, +3.759
+     - +0.682, +0.238
    * - ``s_axi_*``, ``s_axi_aclk``
      - 10.0
-     - +5.340, +12.843
-     - +0.109, +0.205
+     - +5.112, +12.839
+     - +0.103, +0.213
    * - ``rst_n``, ``clk``
      - 6.2375
-     - +0.697
-     - +0.270
+     - +0.578
+     - +0.323
    * - ``s_axi_aresetn``, ``s_axi_aclk``
      - 12.475
-     - +9.452
-     - +0.159
+     - +8.906
+     - +0.157
    * - ``scan_in``, ``scan_out``, mode shift, both clocks at 50 ns
      - 25.0
-     - +21.790, +22.518
-     - +0.119, +0.320
+     - +21.839, +22.771
+     - +0.132, +0.266
 
 In mode func the scan ports get half the period of their chain's clock.
 ``scan_en`` is held by case analysis in both modes, so no path from it is
@@ -123,33 +129,36 @@ ports and contain it.
    :header-rows: 1
 
    * - Clock, corner
-     - Mean at the registers, signoff-3 and eco-0 (ns)
+     - Mean at the registers, signoff-5 and eco-3 (ns)
      - Earliest to latest sink, spread (ns)
      - Spread of the port registers (ns)
    * - ``clk``, ss_100C_1v60
-     - 5.044, 5.053
-     - 4.696 to 5.907, 1.211
-     - ``clu_*`` 0.114, ``pt_*`` 0.415, ``mon_*`` 0.237
+     - 5.022, 5.040
+     - 4.639 to 5.528, 0.889
+     - ``clu_*`` 0.361, ``pt_*`` 0.396, ``mon_*`` 0.191
    * - ``clk``, ff_n40C_1v95
-     - 1.840, 1.841
-     - 1.713 to 2.142, 0.429
-     - ``clu_*`` 0.047, ``pt_*`` 0.164, ``mon_*`` 0.097
+     - 1.842, 1.846
+     - 1.709 to 2.005, 0.296
+     - ``clu_*`` 0.134, ``pt_*`` 0.155, ``mon_*`` 0.062
    * - ``s_axi_aclk``, ss_100C_1v60
-     - 4.575, 4.575
-     - 4.388 to 4.654, 0.266
-     - ``s_axi_*`` 0.216
+     - 4.674, 4.674
+     - 4.543 to 4.757, 0.215
+     - ``s_axi_*`` 0.185
    * - ``s_axi_aclk``, ff_n40C_1v95
-     - 1.630, 1.630
-     - 1.565 to 1.660, 0.095
-     - ``s_axi_*`` 0.072
+     - 1.670, 1.670
+     - 1.620 to 1.697, 0.078
+     - ``s_axi_*`` 0.061
 
 The means come from sign-off, the other columns from the target script of
-run signoff-3 (5,916 ``clk`` sinks, 304 ``s_axi_aclk`` sinks), which was not
-run on the ECO database. The ``clk`` tree misses the specification's targets
-of 5.5 ns insertion delay and 0.7 ns spread at ss and 0.3 ns spread at ff,
-and the project's own limit of 0.37 ns between the ``pt_*`` registers at ss.
-These misses are open, and so is the clock slew at tt (230.5 ps on 58 of
-6,204 register clock pins against 150 ps).
+run signoff-5 (5,916 ``clk`` sinks, 304 ``s_axi_aclk`` sinks). At ss the
+``clk`` tree misses two targets of the specification (*Clock trees*), since
+its latest sink arrives at 5.528 ns against 5.5 ns of insertion delay and its
+spread is 0.889 ns against 0.7 ns. It also misses the project's own limit of
+0.37 ns between the ``pt_*`` registers at ss (0.396 ns). These misses are
+open. The ``clk`` spread at ff meets its target of 0.3 ns (0.296 ns). The
+clock slew at tt is within the limit of 150 ps in the sign-off of run
+signoff-5, with 120.71 ps at worst and none of the 6,204 register clock pins
+over.
 
 Resets
 ------
@@ -174,7 +183,7 @@ through their clock gates, which it holds open.
 - The constants, the grid and the monitor stages have no reset, so the
   constants and the grid must be written before ``CTRL.ENABLE`` is set.
 
-In the four-state simulation of run signoff-3 all control outputs were known
+In the four-state simulation of run signoff-5 all control outputs were known
 at all 1,519 samples after the resets.
 
 Scan
@@ -218,9 +227,9 @@ does not touch the grid. The macros are in no chain. The RTL ties
      - ``u_axi_regs.arready_q``
      - ``u_axi_regs.g_constant[8].g_byte[1].g_used.value_q[0]``
 
-The chains are those of run signoff-3, whose scan shift simulation found
-each chain returning its pattern after exactly its length (*Verification*,
-*Own checks*).
+The chains are those of run signoff-5, whose scan shift simulation found
+each chain returning its pattern after exactly its length, with 6,204
+registers in the eight chains (*Verification*, *Own checks*).
 
 Supply and IR drop
 ------------------
@@ -230,7 +239,8 @@ The block has one supply pair, VPWR and VGND, to which the SRAM rings
 straps, 111 of each net, 1.6 um wide, from x = 10.12 um to 2030.90 um.
 Straps of one net repeat at 27.2 um, and the two nets alternate 13.6 um
 apart, with VGND centres from y = 24.48 um to 3016.48 um and VPWR centres
-from 38.08 um to 3030.08 um (DEF of run signoff-3, met5 unchanged in eco-0).
+from 38.08 um to 3030.08 um (DEF of run signoff-5, met5 unchanged in run
+eco-3 by its frozen check).
 Inside, the met1 rails join met4 straps of 1.6 um at a pitch of 55.2 um
 wherever there are rows.
 
@@ -243,11 +253,11 @@ them at their ends. No chip-level connection to them has been tried.
    :header-rows: 1
 
    * - Figure
-     - Base, run signoff-3
-     - ECO, run eco-0
+     - Base, run signoff-5
+     - ECO, run eco-3
    * - Power on the bench workload, tt_025C_1v80 (estimate)
-     - 201.9 mW
-     - 202.8 mW
+     - 203.2 mW
+     - 204.2 mW
    * - SRAM share (estimate)
      - 99.7 mW
      - 99.7 mW
@@ -273,7 +283,8 @@ Macros and keep-outs
 The eight macros are fixed in two columns, each 683.10 um by 416.54 um, the
 west column from x = 50.14 um and the east column from x = 1307.78 um. The
 table gives the lower edge of each row and the orientations (N, FS, FN and S
-in the DEF of run signoff-3). The ECO of run eco-0 moved no cell of the base.
+in the DEF of run signoff-5). The ECO of run eco-3 moved 61 cells of the base,
+all of them standard cells, and no macro (target script, 8 unchanged).
 
 .. list-table::
    :header-rows: 1
@@ -314,8 +325,9 @@ its arcs. Figures that rest on it are estimates:
 - the SRAM power, and with it the total power and the IR drop,
 - the load of the 16 SRAM clock pins on the clock trees.
 
-No port path of run signoff-3 starts or ends at a macro pin, so the arcs of
-the block's Liberty models depend on the typical view only through that load.
+No port path of run signoff-5 starts at, ends at or passes through a macro
+pin (checked in mode func at ss), so the arcs of the block's Liberty models
+depend on the typical view only through that load.
 DRC and LVS treat the macros as black boxes.
 
 Register map
@@ -366,36 +378,36 @@ build.
    :header-rows: 1
 
    * - Item
-     - Base, run signoff-3
-     - ECO, run eco-0
+     - Base, run signoff-5
+     - ECO, run eco-3
    * - Stalled edges per grid write, ``CTRL.LOAD`` clear
      - 2, at each write
      - 1, only when the write meets a read of its word
    * - Registers, of them in scan chains
      - 6,204, 6,204
-     - 6,207, 6,204 (the three ``write_bank`` flops are in no chain)
+     - 6,207, 6,207
    * - Worst setup slack at ss, worst hold slack at ff
-     - +0.402 ns, +0.038 ns
-     - -13.848 ns (``u_stall.stall_q`` to the ``clu_ready`` register, also
-       -0.241 ns at tt), +0.021 ns
+     - +0.386 ns, +0.031 ns
+     - +0.041 ns, +0.025 ns
    * - Slew and capacitance
-     - within limits
-     - 599 pins over 1 ns at ss, ``write_bank`` outputs at 462 fF against
-       102.5 fF
+     - within limits (19 of 19 items)
+     - within limits (19 of 19 items)
    * - Sign-off checks failed
-     - antenna (one net), clocks (slew at tt)
-     - antenna, slack, clocks, electrical
+     - none (SIGNOFF PASS, 29 checks)
+     - none (SIGNOFF PASS, 30 checks)
 
-The ECO views therefore cannot be used to time the chip until a later ECO run
-closes setup and slew.
+Both revisions miss the same clock tree targets at ss (*Clocks*). In run
+eco-3 the ``clk`` sinks lie from 4.670 to 5.550 ns with a spread of 0.880 ns,
+and the ``pt_*`` registers are 0.392 ns apart.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views of the base into ``build/scc/handoff``, and
 ``make eco_views`` those of the ECO revision into ``build/scc_eco/handoff``,
-with ``7_eco`` in place of ``6_final``. Nothing of either folder is
-committed.
+with ``7_eco`` in place of ``6_final`` in the file names. ``make signoff``
+runs both after the sign-off of the two revisions. Nothing of either folder
+is committed.
 
 .. list-table::
    :header-rows: 1
@@ -406,30 +418,38 @@ committed.
      - Layout, with the cell and SRAM layouts merged
    * - ``scc.lef``
      - Abstract of class BLOCK with the pins and supply straps, written in the
-       slow session
-   * - ``scc_slow.lib``
-     - Timing model, library ``scc_slow``, cell ``scc``, ss_100C_1v60 with the
-       slow parasitics
-   * - ``scc_fast.lib``
-     - Timing model, library ``scc_fast``, cell ``scc``, ff_n40C_1v95 with the
-       fast parasitics
+       ss session
+   * - ``scc_ss_100C_1v60.lib``, ``scc_tt_025C_1v80.lib``,
+       ``scc_ff_n40C_1v95.lib``
+     - Timing models of mode func, cell ``scc``, each in a library named
+       after the file and timed with the parasitics of its corner
    * - ``6_final.v``, ``6_final_power.v``
      - Netlist without and with supply pins
-   * - ``6_final_slow.spef``, ``6_final_fast.spef``
-     - Parasitics extracted with the kit's maximum and minimum RC rules
-   * - ``scc.sdc``
-     - Constraints of mode func as the slow session holds them
+   * - ``6_final_slow.spef``, ``6_final_typical.spef``, ``6_final_fast.spef``
+     - Parasitics extracted with the kit's maximum, nominal and minimum RC
+       rules
+   * - ``scc_func.sdc``, ``scc_shift.sdc``
+     - Copies of the constraints of modes func and shift
 
 Each model is written in a session with only its corner loaded, because
-with both corners loaded the fast model took the slow corner's
-clock-to-output times. The session reads the functional SDC, which gives
-each input a buf_4 driving cell, and then sets ``set_drive 0`` on all inputs
-so that the drivers of the chip take their place. The written ``scc.sdc``
-still holds both commands on each input, and which of the two the models
-were written with has not been checked. Its port delays refer to a register
-clock pin inside the block, so it suits a run of the block alone and not the
-top level of the chip. Mode shift is not written to the folder, and its
-constraints are ``constraints/shift.sdc``.
+with several corners loaded the fast model took the slow corner's
+clock-to-output times. The session reads the functional SDC with its
+``set_driving_cell`` lines removed, so the input arcs hold no buf_4 and the
+drivers of the chip take its place. The typical parasitics are extracted by
+the view recipe itself with the nominal rules, since the flow times only the
+ss and ff corners. The libraries of the two revisions have the same names,
+so a session must load those of one revision only.
+
+The two SDC files are the block's constraints unchanged. They still give
+every input a buf_4 driving cell, and their port delays refer to a register
+clock pin inside the block, so they suit a run of the block alone and not
+the top level of the chip. They also source the sign-off helper
+``/opt/signoff/sdc.tcl``, which must be present wherever they are read.
+
+In the build of run signoff-5, ``make views`` wrote the base folder from
+the signed-off database. The three models differ as their corners do: the
+clock-to-output delay of ``pt_valid`` at the smallest load reads 6.351 ns at
+ss, 3.453 ns at tt and 2.258 ns at ff, counted from the clock port.
 
 Not measured yet
 ----------------
@@ -446,6 +466,5 @@ run:
   straps from the chip's feeds,
 - metal density, which DRC did not check,
 - a halo or routing channel for the chip around the block,
-- the sink ranges and port register spreads of the ECO database,
 - any comparison of the Liberty models with the sign-off timing of the
   block, or a trial placement of the abstract in a chip.

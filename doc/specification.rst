@@ -691,7 +691,11 @@ driver is nearest.
   back to its own input read -0.298 ns at ss after routing, against +0.15 ns
   estimated at placement. A driver of a pin over 0.9 ns takes the strongest
   size of its cell, setup is repaired by sizing alone, and the nets of the
-  resized cells are routed again, followed by the antenna rounds.
+  resized cells are routed again, followed by the antenna rounds. Drivers
+  are strengthened in rounds until no pin is over 0.9 ns, before and after
+  the sizing, because a stronger gate loads the one in front of it: in run
+  eco-2 the replay inverters became inv_16 in one round, and the mux2i_1
+  in front of them reached 1.76 ns.
 - Macros, ports, the clock tree and the power grid are frozen: sign-off's
   ``[frozen]`` table compares ports, clock tree, pins, pin order, outline and
   met5, and the target script compares the macros' places and the met1 and

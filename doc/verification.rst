@@ -510,4 +510,14 @@ Not covered:
   ``collision`` is checked at the point and by the count of points that
   leave, and the ``CTRL.LOAD`` rounds of ``gridwrite`` as in the base.
 - No run counts stalled edges per write on the base revision.
-- Gate-level simulation was not run with the patched bench.
+- Gate-level simulation of the patched bench ran only as sign-off's
+  ``gatesim`` check on the ECO netlist (run eco-3, 22 of 22 items).
+
+On the ECO database of run eco-3 the own checks ran as ``make eco_signoff``
+runs them. The scan shift simulation traced and shifted 6,207 flops in eight
+chains, which is the base's 6,204 plus the three ``write_bank`` registers
+stitched by the ECO script. The four-state simulation of the patched RTL
+found every control output known at all 1,519 samples. The target script
+missed the same three clock tree targets as the base, and it found the
+macros and the met1 and met4 power grid unchanged against the base
+database.

@@ -181,3 +181,33 @@ count of the kit's deck on the GDS.
      - 0
      - 758,118
      - ``signoff-4.rst``
+   * - ``signoff-5``
+     - c2c8041, clone with ``signoff-4``'s build
+     - final stage again, GDS, whole sign-off run (PASS)
+     - 0.386
+     - 0
+     - 0.031
+     - 0
+     - 0
+     - 758,131
+     - ``signoff-5.rst``
+   * - ``eco-2``
+     - c2c8041, on ``signoff-5``'s database
+     - functional ECO, GDS, sign-off stopped after 19 checks (electrical failed)
+     - 0.062
+     - 0
+     - 0.026
+     -
+     -
+     - 763,642 (flow)
+     - ``eco-2.rst``
+   * - ``eco-3``
+     - 104e10f, on ``signoff-5``'s database
+     - functional ECO, GDS, whole sign-off run of ``scc_eco`` (PASS)
+     - 0.041
+     - 0
+     - 0.025
+     - 0
+     - 0
+     - 763,715
+     - ``eco-3.rst``

@@ -113,6 +113,8 @@ def main():
     # The read port (dout1) lies on the top edge in R0 and MY.
     for inst in macros:
         x0, x1, y0, y1 = pixels(inst.getBBox())
+        if x1 <= x0 or y1 <= y0:
+            continue
         image[y0:y1, x0:x1] = MACRO
         image[y0:y1, [x0, x1 - 1]] = MACRO_EDGE
         image[[y0, y1 - 1], x0:x1] = MACRO_EDGE
