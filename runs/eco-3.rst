@@ -93,3 +93,10 @@ Not run
 The ECO bench ran in sign-off on the patched RTL (15 of 15). No gate-level
 simulation of the patched bench was run on the ECO netlist, apart from
 sign-off's own ``gatesim``.
+
+Release bars
+------------
+
+``signoff run signoff/scc_eco.toml --release`` on this database passed 31
+checks, the record against ``runs/signoff.csv`` among them
+(``runs/eco-3/release.txt``).

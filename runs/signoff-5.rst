@@ -95,3 +95,10 @@ Room for the ECO's compare
 +1.563 ns at ``u_stall.stall_q/D``, +1.672 ns at the ``clu_ready``
 register's D, +6.314 ns at the worst ``addr1`` pin and +6.888 ns at the
 worst ``csb1`` pin.
+
+Release bars
+------------
+
+``signoff run signoff/scc.toml --release`` on this database, in the same
+clone on commit 104e10f, passed 30 checks, the record among them
+(``runs/signoff-5/release.txt``).

@@ -6,123 +6,163 @@ vector from a 16x16x16 cubic spline grid held in eight SRAMs, adds it, rotates
 the result by the sector angle and sends global points to the track seeder, one
 point every 8 cycles at 80.16 MHz. It is built in sky130 with the
 sky130_fd_sc_hd cells and eight sky130_sram_2kbyte_1rw1r_32x512_8 macros. The
-specification is in `doc/` (start with `doc/specification.rst` and
-`doc/interface.rst`).
+documents are in `doc/`: *Space-charge corrector specification*, *Interface
+of the space-charge corrector*, *Integration of the space-charge corrector*,
+*Verification* and *Design review*.
 
-![routed block](runs/signoff-3/layout.png)
+![routed block](runs/signoff-5/layout.png)
 
-The picture is the routed block of run `signoff-3`: macros in the north with
-their read edges in red, the pin cells in yellow, the logic band in the south
-and the central channel between the macro columns, cells in blue (registers in
-orange) and the signal routing drawn faintly. Fill, taps and the power straps
-are left out.
+The picture is the routed base revision of run `signoff-5`. The macros sit in
+the north, with their read edges in red and the pin cells in yellow. The logic
+band fills the south and the central channel between the macro columns, with
+cells in blue and registers in orange. The signal routing is drawn faintly.
+Fill, taps and the power straps are left out.
 
 ## Status
 
-The block is **not signed off**. The closing run `signoff-3` (`make signoff`
-once in a clean clone of commit ba2bcc4, record `runs/signoff-3.rst`) ends in
-SIGNOFF FAIL: 27 checks pass, setup and hold in both modes at every corner,
-slew and capacitance, DRC and LVS clean among them; `antenna` (one scan input
-net) and `clocks` (clock slew at tt) fail. Of the own checks the scan shift
-simulation and the four-state simulation pass, and the target script misses
-four targets, all from the spread of the routed `clk` tree. The failures and
-misses stand in `signoff/pending`. Its figures are in `runs/signoff.csv`.
+Both revisions pass sign-off. The base revision `scc` reads SIGNOFF PASS with
+29 checks in run `signoff-5`, and the ECO revision `scc_eco` reads SIGNOFF
+PASS with 30 checks in run `eco-3`. `signoff run --release` also passes on
+both databases in the same clone on commit 104e10f: 30 checks for `scc`
+and 31 for `scc_eco`, including the comparison with `runs/signoff.csv`
+(`runs/signoff-5/release.txt`, `runs/eco-3/release.txt`). The records are
+`runs/signoff-5.rst` and `runs/eco-3.rst`.
+
+**No release has been made.** Release 1.0 must be the commit on which one
+`make signoff`, from a clean checkout with an empty `build/`, built and
+signed off both revisions. The passing runs do not meet that condition.
+They ran `make signoff` on commits c2c8041 and 104e10f in a clean clone
+whose `build/` held the stages up to the timing ECO from run `signoff-4`.
+`signoff-4` was `make signoff` from an empty `build/` on 534523a, and it
+failed the base on one antenna net. Make kept those stages because none of
+their inputs had changed. A run from an empty `build/` takes about 4 h 30 min
+on this machine, and it has not been made on 104e10f. The stages that were
+kept have the same inputs on 104e10f, and the thread count is pinned, so such
+a run should give the same databases, but no run has shown this.
+
+Both revisions also miss the own clock tree targets at ss, and `make targets`
+fails on them (below). They stand in `signoff/pending`.
 
 The RTL was frozen at commit 3655a22 with the outline (die 2041.155 um by
-3051.730 um, 6.229 mm2, core 2020.78 um by 3030.08 um). It changed once since,
-for a register stage behind `rst_n` (commit 37939a3, reason in the
-specification, *Reset distribution*), and the outline did not change.
+3051.730 um, 6.229 mm2, core 2020.78 um by 3030.08 um). It has changed once
+since then, for a register stage behind `rst_n` (commit 37939a3; the reason is
+in the specification, *Reset distribution*). The outline did not
+change. The ECO revision is a patch of that RTL (below).
 
-| Target | Specification | Measured | Run, commit |
+### Targets against measured results
+
+Run `signoff-5` is `make signoff` on commit c2c8041, in a clean clone whose
+`build/` held a copy of run `signoff-4`'s build. `signoff-4` was itself
+`make signoff` from an empty `build/` on commit 534523a. Make kept every stage
+up to the timing ECO, since none of their inputs had changed (record
+`runs/signoff-5.rst`). Run `eco-2` is the ECO revision built and signed off
+on `signoff-5`'s database by the same `make signoff` (record
+`runs/eco-2.rst`). The figures are in `runs/signoff.csv`.
+
+| Target | Specification | Base, `signoff-5` | ECO, `eco-2` |
 |---|---|---|---|
-| Throughput | 8 cycles a point, 10.02 M points/s | 8 cycles, 10.02 M points/s | `signoff-3` (bench, goals), ba2bcc4 |
-| Latency | at most 24 cycles | 24 cycles | `signoff-3` (bench, goals), ba2bcc4 |
-| Clock, setup | 12.475 ns at ss_100C_1v60, 5% OCV, 0.37 ns | +0.402 ns (func), +15.390 ns (shift) | `signoff-3`, ba2bcc4 |
-| Hold | met at ss, tt and ff | +0.305 / +0.103 / +0.038 ns | `signoff-3`, ba2bcc4 |
-| Slew, capacitance, fanout | 1 ns; Liberty's limits | met (19 of 19 items) | `signoff-3`, ba2bcc4 |
-| Clock slew | 150 ps at tt | 230.5 ps on 58 of 6,204 pins (**open**) | `signoff-3`, ba2bcc4 |
-| Antennas | none | 1 net (**open**) | `signoff-3`, ba2bcc4 |
-| Clock tree (own target) | insertion 5.5 / 2.2 ns, spread 0.7 / 0.3 ns at ss / ff | 4.696 to 5.907 ns, 1.211 ns at ss; 1.713 to 2.142 ns, 0.429 ns at ff (**open**) | `signoff-3` (targets), ba2bcc4 |
-| Port-register skew (own target) | 0.37 ns | 0.072 to 0.415 ns; `pt_*` at ss over (**open**) | `signoff-3` (targets), ba2bcc4 |
-| Size | about 38,000 cells (estimate; locked 76,000, 1.5x allowed) | 67,413 cells at synthesis, 88,421 placed at eight lanes | `signoff-3`, ba2bcc4 |
-| Floorplan | 46%, 1.5:1, taller than wide | 46.00%, core 2020.78 x 3030.08 um, die 6.229 mm2 (goals met) | `signoff-3` (goals, targets), ba2bcc4 |
-| IR drop | 3% per rail | 0.06% (1.1 mV), met5 strap pins as supplies | `signoff-3`, ba2bcc4 |
-| Power | no limit | 201.9 mW on the workload, 99.7 mW of it SRAMs | `signoff-3`, ba2bcc4 |
-| DRC, LVS | clean | 0, clean | `signoff-3`, ba2bcc4 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 100%, 100%; 100% and 100% | `signoff-3`, ba2bcc4 |
-
-Figures of each run are in `runs/` (`runs/README.rst` has the table).
+| Throughput | 8 cycles a point, 10.02 M points/s | 8 cycles, 10.02 M points/s | 8 cycles without grid writes; 8.726 in a load whose every write meets a read |
+| Latency | at most 24 cycles | 24 cycles | 24 cycles |
+| Setup, func | 12.475 ns at ss_100C_1v60, 5% OCV, 0.37 ns uncertainty | +0.386 / +3.074 / +4.097 ns at ss / tt / ff | +0.041 / +3.101 / +4.111 ns |
+| Setup, shift | 50 ns | +15.162 ns at ss | +15.164 ns at ss |
+| Hold, both modes | met at ss, tt and ff | +0.336 / +0.091 / +0.031 ns | +0.346 / +0.082 / +0.025 ns |
+| Slew, capacitance, fanout | 1 ns; Liberty's limits | met (19 of 19 items) | met (19 of 19 items) |
+| Clock slew | 150 ps at tt | 120.71 ps, none over | 122.3 ps, none over |
+| Antennas | none | none | none |
+| Clock tree (own target) | insertion 5.5 / 2.2 ns, spread 0.7 / 0.3 ns at ss / ff | 4.639 to 5.528 ns, 0.889 ns at ss (**open**); 1.709 to 2.005 ns, 0.296 ns at ff | 4.670 to 5.550 ns, 0.880 ns at ss (**open**) |
+| Port-register skew (own target) | 0.37 ns | 0.061 to 0.396 ns; `pt_*` at ss over (**open**) | `pt_*` 0.392 ns at ss (**open**) |
+| ECO disturbance | at most 150 cells added, 300 moved | | 146 added, 61 moved, 6 removed (goals met) |
+| Size | about 38,000 cells (estimate; locked 76,000) | 67,413 cells at synthesis, 88,292 placed | 67,467 cells at synthesis, 89,167 placed |
+| Floorplan | 46%, 1.5:1, taller than wide | 46.0% at the floorplan, core 2020.78 x 3030.08 um, die 6.229 mm2 | same outline (frozen) |
+| IR drop | 3% per rail | 0.06% (1.1 mV) | 0.06% (1.1 mV) |
+| Power | no limit | 203.2 mW on the workload, 99.7 mW of it SRAMs | 204.2 mW |
+| DRC, LVS | clean | 0, clean | 0, clean |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 100%, 100%; 100% and 100% | 100%, 100%; 100% and 95% |
+| Own checks | scan shift, four-state, targets | pass, pass, 3 of 35 targets missed | pass (6,207 flops), pass, 3 of 37 targets missed |
 
 ## Closed and open
 
 Closed:
 
 - Specification, interface, fixed-point formats and the review table
-  (`doc/design_review.rst`), with the reviews of the routed block (C1 to C7),
-  of the reset register stage (T1 to T7) and of the ECO revision (E1 to E6).
-- Bit-exact reference model and self-checking testbench of nine runs, with
-  coverage (100% of lines and branches) and mutants in CI.
-- Flow from synthesis to GDS in `make`, with scan chains stitched by
-  placement, clock gates copied to their registers, clock nets on met3 and
-  met4, per-corner parasitics fitted to the block's own extraction
-  (`scripts/rc_fit.py`), antenna repair with a LEF copy of the SRAM that has
-  antenna figures, a timing ECO on the routed block, fill and GDS.
-  `make views` writes the hand-off views.
-- Slew at ss (572 pins over in `signoff-2`, none in `signoff-3`) and the
-  setup margin of `rst_n` (+0.021 ns in `signoff-2`, +0.402 ns worst setup in
-  `signoff-3`).
-- The own checks: scan shift simulation through every chain, four-state reset
-  simulation, and the target script (`doc/verification.rst`, *Own checks*).
-- CI places without the timing-driven passes of global placement.
+  (*Design review*). The table holds the reviews of the routed block (C1 to
+  C7), of the reset register stage (T1 to T7) and of the ECO revision (E1 to
+  E6).
+- Bit-exact reference model and a self-checking testbench of nine runs.
+  Coverage is 100% of lines and branches, and mutants run in CI.
+- Flow from synthesis to GDS in `make`: scan chains stitched by placement;
+  clock gates copied to their registers; clock nets on met3 and met4, split
+  by estimated slew after the tree; per-corner parasitics fitted to the
+  block's own extraction (`scripts/rc_fit.py`); antenna repair with a LEF
+  copy of the SRAM that carries antenna figures, a buffer fallback and
+  diodes under long wires; a timing ECO on the routed block; fill and GDS.
+- ECO revision: SIGNOFF PASS in run `eco-3`, 30 checks, with 146 cells
+  added and 61 moved.
+- Base revision: SIGNOFF PASS in run `signoff-5`, 29 checks. Setup and hold
+  pass in both modes at every corner. Slew, capacitance and fanout pass, and
+  so do clock slew, antennas, DRC, LVS, IR drop and power.
+- The own checks: scan shift simulation through every chain, four-state
+  reset simulation, and the target script (*Verification*, *Own checks*).
+- CI places without the timing-driven passes of global placement. It ran in
+  5 min 49 s on a clean clone of commit f2f41e3 (4 passed, 0 failed).
 
-Open (each with its figure in `signoff/pending`):
+Open:
 
-- `antenna`: one scan input net (`u_reduce.tag[15]/SCD`, met1 side-area ratio
-  1469.74 against 400) left by the timing ECO's last antenna round.
-- `clocks`: 230.5 ps of clock slew at tt on 58 of 6,204 register clock pins.
-  Leaves below the clock gate copies span up to 200 um. This is the second
-  attempt on this check, after `signoff-2`'s 158.6 ps on 20 pins.
-- The routed `clk` tree spreads over 1.211 ns at ss against the derived
-  0.7 ns, reaches 5.907 ns against 5.5 ns, and the `pt_*` port registers are
-  0.415 ns apart against 0.37 ns. The balance acts on the tree stage's
-  estimates only (0.67 ns of spread there).
+- The `clk` tree misses the specification's targets at ss (*Clock trees*). Insertion runs from 4.639 to 5.528 ns against at most
+  5.5 ns, and the spread is 0.889 ns against 0.7 ns. Both are met at ff. The
+  `pt_*` port registers are 0.396 ns apart against the project's 0.37 ns
+  (run `signoff-5`, `make targets`, 3 of 35 targets missed). Three attempts
+  have missed these targets: the stock balance (`signoff-2`); gate copies per
+  tile, clock nets on met3 and met4 and a lower balance target
+  (`signoff-3`); and clock nets split by estimated slew (`signoff-4` and
+  `signoff-5`). The balance acts on placement estimates, and the spread grows
+  from 0.715 ns at the tree stage to 0.889 ns after routing. Both rows stand
+  in `signoff/pending`. Setup and hold pass at every corner with these trees.
+- No `make signoff` from an empty `build/` has been run on commit c2c8041
+  (see above).
+- Release 1.0 and the `v1.0` tag wait for one `make signoff` from an empty
+  `build/` on the final commit (see *Status*).
 
 ## ECO revision
 
 The ECO revision stalls the corrector only in the cycle in which a grid write
-hits the bank and address of a read in flight (`doc/specification.rst`, *ECO
-revision*). It is the patch `eco/rtl.patch` with its testbench patch
-`eco/tb.patch`, applied by make to a copy under `build/scc_eco/src`, and the
-script `flow/eco.tcl`, which changes the routed base database. The frozen
-design's RTL, testbench and scripts are unchanged, so `make` still builds the
-base revision. The first ECO run `eco-0` on the database of `signoff-3` (record
-`runs/eco-0.rst`) added 150 cells and moved none; sign-off proves its netlist
-equal to the patched RTL and holds every frozen item (ports, clock tree, pins,
-outline, met5), and the ECO bench passes 11 of 11 runs with 100% coverage.
-It misses setup by 13.8 ns on the new path from the stall register to
-`clu_ready` and slew on 599 pins, so the ECO revision is **not signed off**
-either (rows `scc_eco:*` in `signoff/pending`). `make views` and
-`make eco_views` write the hand-off views of each revision (GDS, LEF,
-Liberty of both corners, netlists, SPEF, SDC); the views of both were
-written from the databases of `signoff-3` and `eco-0` by `flow/views.tcl`
-with the commands of those targets, run by hand. No release was made, since nothing may
-be open at one.
+hits the bank and address of a read in flight (specification, *ECO
+revision*). It consists of three parts: the patch `eco/rtl.patch`, its
+testbench patch `eco/tb.patch`, which make applies to a copy under
+`build/scc_eco/src`, and the scripts `flow/eco.tcl` and `flow/eco_repair.tcl`,
+which change the routed base database. The frozen design's RTL, testbench and
+scripts are unchanged, so `make` still builds the base revision.
+
+Run `eco-3` (record `runs/eco-3.rst`) signs off the ECO revision on the base
+database of `signoff-5`. The script `flow/eco.tcl` copies the 58 changed
+gates and the three `write_bank` registers. The registers are made as scan
+twins and stitched into existing chains, so the chains hold 6,207 flops. It
+repairs the new nets on estimated parasitics and routes only the touched
+nets. `flow/eco_repair.tcl` then resizes drivers on the extracted routing,
+with no cell added. Sign-off proves the ECO netlist equivalent to the
+patched RTL. It finds ports, pins, outline, the clock tree and met5 as the
+base built them, and it counts 146 cells added and 61 moved, against limits
+of 150 and 300. The target script compares the macros and the met1 and met4
+grid with the base and finds them unchanged. The ECO bench passes 15 of 15
+runs, with 100% coverage. The earlier ECO runs are `eco-0`, `eco-1` and
+`eco-2`.
 
 ## Tools
 
-The project needs the machine's EDA tools on the PATH: `signoff` (the sign-off
-command, which judges the block), Yosys with read_slang, OpenROAD, Verilator,
-Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`), Python 3 and
-GNU make, with the sky130A PDK in `$PDK_ROOT` (sky130_fd_sc_hd and
-sky130_sram_macros). Nothing of the PDK is copied into the repository.
+The project needs the machine's EDA tools on the PATH: `signoff` (the
+sign-off command, which judges the block), Yosys with read_slang, OpenROAD
+with its Python, Verilator, Icarus Verilog, KLayout with its Python module
+(`$PYTHON_EXE`), Python 3 and GNU make. It also needs the sky130A PDK in
+`$PDK_ROOT` (sky130_fd_sc_hd and sky130_sram_macros). Nothing of the PDK is
+copied into the repository.
 
 ## Use
 
 The test command is `make ci`. It runs `signoff run signoff/scc.toml --only
-lock,design,bench,coverage,mutants`, the flow through the placement check
-(without the timing-driven passes of global placement), `signoff run --early`
-on the placed database and `scripts/check_floorplan.tcl`, and ends with a line
-`ci: N passed, N failed`.
+lock,design,bench,coverage,mutants` and the flow through the placement check
+(without the timing-driven passes of global placement). Then it runs `signoff
+run --early` on the placed database and `scripts/check_floorplan.tcl`, and it
+ends with a line `ci: N passed, N failed`.
 
 | Command | Result |
 |---|---|
@@ -130,22 +170,42 @@ on the placed database and `scripts/check_floorplan.tcl`, and ends with a line
 | `make place` | floorplan, placement, scan chains and repair, `build/scc/3_place.odb` |
 | `make cts`, `make route_global`, `make route_detail` | clock trees, global and detailed routing |
 | `make antennas`, `make eco_timing` | antenna repair; timing ECO on the routed block |
-| `make final`, `make gds` | fill, final database, DEF, netlists, timing reports; GDS |
-| `make views` | hand-off views in `build/scc/handoff`: GDS, LEF abstract, Liberty of the slow and fast corners, netlists, SPEF of both corners, SDC |
-| `make signoff` | everything above from a clean checkout, then `signoff run signoff/scc.toml --record` and the own checks |
-| `make eco`, `make eco_signoff`, `make eco_views` | the ECO revision on the routed base database, its sign-off and own checks, its hand-off views |
+| `make final`, `make gds` | antenna check with diodes under long wires, fill, final database, DEF, netlists, timing reports; GDS |
+| `make views` | hand-off views of the base revision in `build/scc/handoff` |
+| `make eco`, `make eco_signoff`, `make eco_views` | the ECO revision on the routed base database (`build/scc_eco`), its sign-off and own checks, its hand-off views in `build/scc_eco/handoff` |
+| `make signoff` | both revisions from a clean checkout: the base to GDS, then `signoff run signoff/scc.toml --record` with the own checks, side by side with the ECO and `signoff run signoff/scc_eco.toml --record` with its own checks, then the hand-off views of both |
 | `make scan_shift_sim`, `make four_state_sim`, `make targets` | the own checks alone |
+| `make eco_room` | setup slack at ss on the inputs of the ECO's compare, on the final base database |
 | `make check_floorplan` | the floorplan and scan targets against the placed database |
 | `make layout_png`, `make final_png` | pictures of the placed and of the routed block |
 | `make ci` | the integration checks above |
 
-`build/` is where every result goes. A stage is redone when the content of its
-inputs changes. `THREADS` (default 8) sets the thread count of OpenROAD, and
-runs repeat exactly at a fixed count; stages record it, so use one count
-throughout. The closing run `signoff-3` took 1 h 40 min from synthesis to GDS on 8
-threads (global placement 9.5 min, detailed routing 18 min, three antenna
-rounds 22 min, the timing ECO 29 min) and the whole sign-off run 30 minutes
-more (`-j 8`, 25 of them DRC).
+### Hand-off views
+
+`make views` and `make eco_views` write each revision's views into
+`build/scc/handoff` and `build/scc_eco/handoff` (nothing of them is
+committed):
+
+- GDS (`6_final.gds`, `7_eco.gds` beside the databases) and the LEF abstract
+  `scc.lef`;
+- Liberty timing models `scc_ss_100C_1v60.lib`, `scc_tt_025C_1v80.lib` and
+  `scc_ff_n40C_1v95.lib`, each written in a session of its own with one
+  corner loaded, from the functional SDC without `set_driving_cell`;
+- Verilog netlists with and without supply pins;
+- SPEF of each corner (maximum, nominal and minimum RC);
+- the SDC of both modes, `scc_func.sdc` and `scc_shift.sdc`.
+
+*Integration of the space-charge corrector* gives chip integration the pins,
+budgets, clocks, resets, scan, supplies, keep-outs and what differs between
+the revisions.
+
+`build/` is where every result goes. A stage is redone when the content of
+its inputs changes. `THREADS` (default 8) sets the thread count of OpenROAD,
+and runs repeat exactly at a fixed count. Stages record it, so use one count
+throughout. On this machine, run `signoff-4` took 2 h 18 min from synthesis
+to GDS on 8 threads (global placement 9 min, detailed routing 15 min,
+antenna rounds 23 min, timing ECO 73 min). The whole sign-off run took
+another 22 to 23 minutes (`-j 8`, nearly all of it DRC).
 
 ## Layout of the repository
 
@@ -154,9 +214,9 @@ more (`-j 8`, 25 of them DRC).
 | `rtl/` | SystemVerilog, one module per file, top `scc` |
 | `tb/` | reference model (`scc_model_pkg.sv`), testbench (`scc_tb.sv`), benches of the own checks |
 | `constraints/` | SDC of the modes `func` and `shift` |
-| `flow/` | Yosys and OpenROAD scripts, one per stage, the ECO script and the settings |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, the ECO scripts and the settings |
 | `eco/` | the ECO revision's RTL and testbench patches and its make rules |
-| `scripts/` | floorplan check, own checks, RC fit, slew table, layout picture, CI driver |
+| `scripts/` | floorplan check, own checks, RC fit, slew table, ECO room, layout picture, CI driver |
 | `signoff/` | sign-off configurations of both revisions, the specification's limits and the open items |
-| `doc/` | specification, interface, design review, verification |
+| `doc/` | specification, interface, integration, design review, verification |
 | `runs/` | run table, records and `signoff.csv` |
