@@ -138,8 +138,10 @@ Review of the routed block
 The scripts, records, pictures and reports of sign-off run signoff-2 were
 read against the requirements, without running anything. The findings and
 what was done about each follow. The closing runs are ``signoff-3``
-(``runs/signoff-3.rst``), ``signoff-4`` and ``signoff-5``
-(``runs/signoff-4.rst``, ``runs/signoff-5.rst``).
+(``runs/signoff-3.rst``), ``signoff-4``, ``signoff-5`` and ``signoff-6``
+(``runs/signoff-4.rst``, ``runs/signoff-5.rst``, ``runs/signoff-6.rst``).
+``signoff-6`` is ``make signoff`` from an empty ``build/`` on commit 2b2240c,
+and it repeats the figures of ``signoff-5`` exactly.
 
 .. list-table::
    :header-rows: 1
@@ -161,7 +163,7 @@ what was done about each follow. The closing runs are ``signoff-3``
        also gives each output pin ``ANTENNADIFFAREA 0.5``, because without a
        diffusion the router put 11 diodes on one read data net (run flow-1).
        Values and reasons in the specification, *Memories and grid*.
-     - ``signoff-3``: sign-off's ``antenna`` check with the copy fails on one scan input net; ``signoff-4``: the buffer fallback clears it, and one long met1 net into a buffer fails; ``signoff-5``: with diodes under long wires in the final stage, ``antenna`` passes (1 of 1)
+     - ``signoff-3``: sign-off's ``antenna`` check with the copy fails on one scan input net; ``signoff-4``: the buffer fallback clears it, and one long met1 net into a buffer fails; ``signoff-5``: with diodes under long wires in the final stage, ``antenna`` passes (1 of 1), and again in ``signoff-6``
    * - C2
      - The clock trees were padded to a late target: ``clk`` at 5.73 ns mean
        at the tree stage, 5.47 ns of latency and 0.93 ns of register skew in
@@ -217,7 +219,7 @@ what was done about each follow. The closing runs are ``signoff-3``
      - minor
      - ``scripts/layout_png.py`` leaves out fill, decap and taps and draws the
        signal routing faintly.
-     - picture of ``signoff-5`` in the README
+     - picture of ``signoff-6`` in the README (the same as that of ``signoff-5``)
 
 Reset register stage
 --------------------

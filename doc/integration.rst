@@ -13,7 +13,10 @@ revision from run eco-3. The base revision passes sign-off in run signoff-5
 (SIGNOFF PASS, 29 checks), and ``make views`` wrote its hand-off views from
 that database (see *Hand-off views*). The ECO revision passes sign-off in run eco-3
 (SIGNOFF PASS, 30 checks), and ``make eco_views`` wrote its views (see
-*Revisions*).
+*Revisions*). Run signoff-6, ``make signoff`` from an empty ``build/`` on
+commit 2b2240c, rebuilt the base revision and gave the same picture, flow
+reports and sign-off figures as signoff-5. No release has been made yet, so
+these views are not those of a release.
 
 Pins
 ----

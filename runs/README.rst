@@ -211,3 +211,13 @@ count of the kit's deck on the GDS.
      - 0
      - 763,715
      - ``eco-3.rst``
+   * - ``signoff-6``
+     - 2b2240c, clean clone, empty ``build/``
+     - GDS, whole sign-off run of ``scc`` (PASS); ECO half stopped by hand in ``flow/eco.tcl``
+     - 0.386
+     - 0
+     - 0.031
+     - 0
+     - 0
+     - 758,131
+     - ``signoff-6.rst``

@@ -10,9 +10,9 @@ documents are in `doc/`: *Space-charge corrector specification*, *Interface
 of the space-charge corrector*, *Integration of the space-charge corrector*,
 *Verification* and *Design review*.
 
-![routed block](runs/signoff-5/layout.png)
+![routed block](runs/signoff-6/layout.png)
 
-The picture is the routed base revision of run `signoff-5`. The macros sit in
+The picture is the routed base revision of run `signoff-6`. The macros sit in
 the north, with their read edges in red and the pin cells in yellow. The logic
 band fills the south and the central channel between the macro columns, with
 cells in blue and registers in orange. The signal routing is drawn faintly.
@@ -20,28 +20,39 @@ Fill, taps and the power straps are left out.
 
 ## Status
 
-Both revisions pass sign-off. The base revision `scc` reads SIGNOFF PASS with
-29 checks in run `signoff-5`, and the ECO revision `scc_eco` reads SIGNOFF
-PASS with 30 checks in run `eco-3`. `signoff run --release` also passes on
-both databases in the same clone on commit 104e10f: 30 checks for `scc`
-and 31 for `scc_eco`, including the comparison with `runs/signoff.csv`
-(`runs/signoff-5/release.txt`, `runs/eco-3/release.txt`). The records are
-`runs/signoff-5.rst` and `runs/eco-3.rst`.
+**No release has been made; the base revision is signed off from a clean
+checkout, the ECO revision not yet.**
 
-**No release has been made.** Release 1.0 must be the commit on which one
-`make signoff`, from a clean checkout with an empty `build/`, built and
-signed off both revisions. The passing runs do not meet that condition.
-They ran `make signoff` on commits c2c8041 and 104e10f in a clean clone
-whose `build/` held the stages up to the timing ECO from run `signoff-4`.
-`signoff-4` was `make signoff` from an empty `build/` on 534523a, and it
-failed the base on one antenna net. Make kept those stages because none of
-their inputs had changed. A run from an empty `build/` takes about 4 h 30 min
-on this machine, and it has not been made on 104e10f. The stages that were
-kept have the same inputs on 104e10f, and the thread count is pinned, so such
-a run should give the same databases, but no run has shown this.
+- Base revision `scc`: one `make signoff`, in a clean clone of commit
+  2b2240c with an empty `build/`, built it from synthesis to GDS and signed
+  it off: SIGNOFF PASS with 28 checks (run `signoff-6`; `lock` did not apply in the
+  clone and passed apart, see the record, record
+  `runs/signoff-6.rst`). The scan shift and four-state simulations pass.
+  `signoff run --release` was started on the same database and passed 27
+  checks with none failed, but it was stopped by hand during DRC, so it
+  gave no verdict (`runs/signoff-6/release.txt`).
+- ECO revision `scc_eco`: the same `make signoff` synthesised the ECO and
+  started `flow/eco.tcl` on `signoff-6`'s database, and it was stopped by
+  hand two minutes later. On this machine the base alone took 5 h 13 min to
+  GDS, against 2 h 18 min for the same stages in run `signoff-4` on an
+  earlier machine of the same kind, and the late passes of each detailed
+  route ran on one thread. At that pace the ECO half, which took 82 minutes
+  to its verdict on the earlier machine (run `eco-3`), would have ended about
+  8 h 30 min after the start. The ECO revision's last sign-off is therefore
+  run `eco-3`: SIGNOFF PASS with 30 checks, and `signoff run --release`
+  passing 31 (`runs/eco-3.rst`). It ran the same scripts on a base database
+  that make built from the same inputs (run `signoff-5`, whose picture and
+  figures `signoff-6` repeats exactly), but from a build folder that held
+  the stages of `signoff-4`, not from an empty one.
+- Release 1.0 and the `v1.0` tag wait for one `make signoff` from an empty
+  `build/` that completes both revisions.
 
-Both revisions also miss the own clock tree targets at ss, and `make targets`
-fails on them (below). They stand in `signoff/pending`.
+**Not met:** both revisions miss the own clock tree targets at ss, and `make
+targets` fails on them (3 of 35 targets for the base, 3 of 37 for the ECO
+revision). Three attempts have missed them. They stand in `signoff/pending`
+and under *Closed and open*. They are the project's own targets, derived in
+the specification (*Clock trees*). No sign-off check fails on them, and setup
+and hold pass at every corner with these trees.
 
 The RTL was frozen at commit 3655a22 with the outline (die 2041.155 um by
 3051.730 um, 6.229 mm2, core 2020.78 um by 3030.08 um). It has changed once
@@ -51,15 +62,13 @@ change. The ECO revision is a patch of that RTL (below).
 
 ### Targets against measured results
 
-Run `signoff-5` is `make signoff` on commit c2c8041, in a clean clone whose
-`build/` held a copy of run `signoff-4`'s build. `signoff-4` was itself
-`make signoff` from an empty `build/` on commit 534523a. Make kept every stage
-up to the timing ECO, since none of their inputs had changed (record
-`runs/signoff-5.rst`). Run `eco-2` is the ECO revision built and signed off
-on `signoff-5`'s database by the same `make signoff` (record
-`runs/eco-2.rst`). The figures are in `runs/signoff.csv`.
+The base figures come from run `signoff-6`, one `make signoff` from an
+empty `build/` in a clean clone of commit 2b2240c (record
+`runs/signoff-6.rst`). The ECO figures come from run `eco-3`, on commit
+104e10f and the base database of run `signoff-5` (record `runs/eco-3.rst`).
+The figures are in `runs/signoff.csv`.
 
-| Target | Specification | Base, `signoff-5` | ECO, `eco-2` |
+| Target | Specification | Base, `signoff-6` | ECO, `eco-3` |
 |---|---|---|---|
 | Throughput | 8 cycles a point, 10.02 M points/s | 8 cycles, 10.02 M points/s | 8 cycles without grid writes; 8.726 in a load whose every write meets a read |
 | Latency | at most 24 cycles | 24 cycles | 24 cycles |
@@ -69,8 +78,8 @@ on `signoff-5`'s database by the same `make signoff` (record
 | Slew, capacitance, fanout | 1 ns; Liberty's limits | met (19 of 19 items) | met (19 of 19 items) |
 | Clock slew | 150 ps at tt | 120.71 ps, none over | 122.3 ps, none over |
 | Antennas | none | none | none |
-| Clock tree (own target) | insertion 5.5 / 2.2 ns, spread 0.7 / 0.3 ns at ss / ff | 4.639 to 5.528 ns, 0.889 ns at ss (**open**); 1.709 to 2.005 ns, 0.296 ns at ff | 4.670 to 5.550 ns, 0.880 ns at ss (**open**) |
-| Port-register skew (own target) | 0.37 ns | 0.061 to 0.396 ns; `pt_*` at ss over (**open**) | `pt_*` 0.392 ns at ss (**open**) |
+| Clock tree (own target) | insertion 5.5 / 2.2 ns, spread 0.7 / 0.3 ns at ss / ff | 4.639 to 5.528 ns, 0.889 ns at ss (**missed**); 1.709 to 2.005 ns, 0.296 ns at ff | 4.670 to 5.550 ns, 0.880 ns at ss (**missed**) |
+| Port-register skew (own target) | 0.37 ns | 0.061 to 0.396 ns; `pt_*` at ss over (**missed**) | `pt_*` 0.392 ns at ss (**missed**) |
 | ECO disturbance | at most 150 cells added, 300 moved | | 146 added, 61 moved, 6 removed (goals met) |
 | Size | about 38,000 cells (estimate; locked 76,000) | 67,413 cells at synthesis, 88,292 placed | 67,467 cells at synthesis, 89,167 placed |
 | Floorplan | 46%, 1.5:1, taller than wide | 46.0% at the floorplan, core 2020.78 x 3030.08 um, die 6.229 mm2 | same outline (frozen) |
@@ -78,7 +87,7 @@ on `signoff-5`'s database by the same `make signoff` (record
 | Power | no limit | 203.2 mW on the workload, 99.7 mW of it SRAMs | 204.2 mW |
 | DRC, LVS | clean | 0, clean | 0, clean |
 | Coverage, mutants | 90% lines and branches; 85% and 70% | 100%, 100%; 100% and 100% | 100%, 100%; 100% and 95% |
-| Own checks | scan shift, four-state, targets | pass, pass, 3 of 35 targets missed | pass (6,207 flops), pass, 3 of 37 targets missed |
+| Own checks | scan shift, four-state, targets | pass (6,204 flops), pass, 3 of 35 targets missed | pass (6,207 flops), pass, 3 of 37 targets missed |
 
 ## Closed and open
 
@@ -96,32 +105,39 @@ Closed:
   block's own extraction (`scripts/rc_fit.py`); antenna repair with a LEF
   copy of the SRAM that carries antenna figures, a buffer fallback and
   diodes under long wires; a timing ECO on the routed block; fill and GDS.
-- ECO revision: SIGNOFF PASS in run `eco-3`, 30 checks, with 146 cells
-  added and 61 moved.
-- Base revision: SIGNOFF PASS in run `signoff-5`, 29 checks. Setup and hold
+- Base revision: SIGNOFF PASS in run `signoff-6`, 28 checks (and `lock` apart). Setup and hold
   pass in both modes at every corner. Slew, capacitance and fanout pass, and
   so do clock slew, antennas, DRC, LVS, IR drop and power.
-- The own checks: scan shift simulation through every chain, four-state
-  reset simulation, and the target script (*Verification*, *Own checks*).
+- ECO revision: SIGNOFF PASS in run `eco-3`, 30 checks, with 146 cells
+  added and 61 moved, and `signoff run --release` passing 31 checks.
+- Hand-off views of both revisions, built by `make views` and `make
+  eco_views` in the build of runs `signoff-5` and `eco-3`.
+- The own checks: scan shift simulation through every chain and the
+  four-state reset simulation pass on both revisions (*Verification*, *Own
+  checks*).
 - CI places without the timing-driven passes of global placement. It ran in
-  5 min 49 s on a clean clone of commit f2f41e3 (4 passed, 0 failed).
+  10 min 34 s on a clean clone of commit 2b2240c, side by side with the
+  first half hour of run `signoff-6` (4 passed, 0 failed), and in 5 min
+  49 s on commit f2f41e3 alone on the earlier machine.
 
 Open:
 
-- The `clk` tree misses the specification's targets at ss (*Clock trees*). Insertion runs from 4.639 to 5.528 ns against at most
-  5.5 ns, and the spread is 0.889 ns against 0.7 ns. Both are met at ff. The
-  `pt_*` port registers are 0.396 ns apart against the project's 0.37 ns
-  (run `signoff-5`, `make targets`, 3 of 35 targets missed). Three attempts
-  have missed these targets: the stock balance (`signoff-2`); gate copies per
-  tile, clock nets on met3 and met4 and a lower balance target
-  (`signoff-3`); and clock nets split by estimated slew (`signoff-4` and
-  `signoff-5`). The balance acts on placement estimates, and the spread grows
-  from 0.715 ns at the tree stage to 0.889 ns after routing. Both rows stand
-  in `signoff/pending`. Setup and hold pass at every corner with these trees.
-- No `make signoff` from an empty `build/` has been run on commit c2c8041
-  (see above).
-- Release 1.0 and the `v1.0` tag wait for one `make signoff` from an empty
-  `build/` on the final commit (see *Status*).
+- The `clk` tree misses the specification's targets at ss (*Clock trees*).
+  Insertion runs from 4.639 to 5.528 ns against at most 5.5 ns, and the
+  spread is 0.889 ns against 0.7 ns. Both are met at ff. The `pt_*` port
+  registers are 0.396 ns apart against the project's 0.37 ns (run
+  `signoff-6`, `make targets`, 3 of 35 targets missed; the ECO revision of
+  run `eco-3` reads 4.670 to 5.550 ns, 0.880 ns and 0.392 ns). Three
+  attempts have missed these targets: the stock balance (`signoff-2`); gate
+  copies per tile, clock nets on met3 and met4 and a lower balance target
+  (`signoff-3`); and clock nets split by estimated slew (`signoff-4`,
+  `signoff-5` and `signoff-6`). The balance acts on placement estimates, and
+  the spread grows from 0.715 ns at the tree stage to 0.889 ns after
+  routing. No stage balances the routed tree. Both rows stand in
+  `signoff/pending`. Setup and hold pass at every corner with these trees.
+- Release 1.0: no `make signoff` from an empty `build/` has completed both
+  revisions in one run (see *Status*). The ECO revision's sign-off from
+  such a run is open.
 
 ## ECO revision
 
@@ -202,10 +218,14 @@ the revisions.
 `build/` is where every result goes. A stage is redone when the content of
 its inputs changes. `THREADS` (default 8) sets the thread count of OpenROAD,
 and runs repeat exactly at a fixed count. Stages record it, so use one count
-throughout. On this machine, run `signoff-4` took 2 h 18 min from synthesis
-to GDS on 8 threads (global placement 9 min, detailed routing 15 min,
-antenna rounds 23 min, timing ECO 73 min). The whole sign-off run took
-another 22 to 23 minutes (`-j 8`, nearly all of it DRC).
+throughout. Run `signoff-4` took 2 h 18 min from synthesis to GDS on 8
+threads (global placement 9 min, detailed routing 15 min, antenna rounds 23
+min, timing ECO 73 min), and its whole sign-off run another 22 to 23 minutes
+(`-j 8`, nearly all of it DRC). The same stages took 5 h 13 min in run
+`signoff-6` on a slower machine of the same kind (timing ECO 2 h 45 min),
+with identical results. A `make signoff` of both revisions from an empty
+`build/` takes about 4 h 30 min on the first machine and about 8 h 30 min on
+the second (estimate).
 
 ## Layout of the repository
 
