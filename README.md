@@ -25,9 +25,10 @@ checkout, the ECO revision not yet.**
 
 - Base revision `scc`: one `make signoff`, in a clean clone of commit
   2b2240c with an empty `build/`, built it from synthesis to GDS and signed
-  it off: SIGNOFF PASS with 28 checks (run `signoff-6`; `lock` did not apply in the
-  clone and passed apart, see the record, record
-  `runs/signoff-6.rst`). The scan shift and four-state simulations pass.
+  it off: SIGNOFF PASS with 28 checks (run `signoff-6`, record
+  `runs/signoff-6.rst`). `lock` did not apply there, since the clone did not
+  lie beside the locked limits; it passed apart on the same limits file. The
+  scan shift and four-state simulations pass.
   `signoff run --release` was started on the same database and passed 27
   checks with none failed, but it was stopped by hand during DRC, so it
   gave no verdict (`runs/signoff-6/release.txt`).
