@@ -20,8 +20,10 @@ Fill, taps and the power straps are left out.
 
 ## Status
 
-**No release has been made; the base revision is signed off from a clean
-checkout, the ECO revision not yet.**
+**No release has been made, and the block is not signed off in full.** The
+base revision reaches SIGNOFF PASS from a clean checkout, but both revisions
+miss the own clock tree targets (below), and the ECO revision has not yet
+been signed off from a clean checkout.
 
 - Base revision `scc`: one `make signoff`, in a clean clone of commit
   2b2240c with an empty `build/`, built it from synthesis to GDS and signed
