@@ -114,13 +114,15 @@ Closed:
 - ECO revision: SIGNOFF PASS in run `eco-3`, 30 checks, with 146 cells
   added and 61 moved, and `signoff run --release` passing 31 checks.
 - Hand-off views of both revisions, built by `make views` and `make
-  eco_views` in the build of runs `signoff-5` and `eco-3`.
+  eco_views` in the build of runs `signoff-5` and `eco-3`. Run `signoff-6`
+  built the base revision's views again (GDS, LEF, Liberty at three corners,
+  netlists, SPEF at three corners, SDC of both modes).
 - The own checks: scan shift simulation through every chain and the
   four-state reset simulation pass on both revisions (*Verification*, *Own
   checks*).
 - CI places without the timing-driven passes of global placement. It ran in
-  10 min 34 s on a clean clone of commit 2b2240c, side by side with the
-  first half hour of run `signoff-6` (4 passed, 0 failed), and in 5 min
+  9 min 14 s on a clean clone of commit 9933248 and 10 min 34 s on
+  commit 2b2240c, each beside a run of the flow (4 passed, 0 failed), and in 5 min
   49 s on commit f2f41e3 alone on the earlier machine.
 
 Open:
