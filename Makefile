@@ -227,16 +227,17 @@ include scripts/own_checks.mk
 
 # SIGN-OFF
 # Builds the base revision to GDS, then signs it off with its record and own
-# checks while the ECO revision is built on its database and signed off in
-# turn (eco/eco.mk), and builds the hand-off views of both. Fails if any of
-# them fails. The ECO's sessions take ECO_THREADS, so that both fit the
-# machine's cores.
+# checks and builds its hand-off views, while the ECO revision is built on
+# its database and signed off in turn (eco/eco.mk); the ECO's views come
+# last. Fails if any of them fails. The ECO's sessions take ECO_THREADS, so
+# that both fit the machine's cores.
 signoff: $(BUILD)/6_final.gds
 	status=0; \
-	$(MAKE) signoff_base & base=$$!; \
+	{ base_status=0; $(MAKE) signoff_base || base_status=1; \
+	  $(MAKE) views || base_status=1; exit $$base_status; } & base=$$!; \
 	$(MAKE) eco_signoff || status=1; \
 	wait $$base || status=1; \
-	$(MAKE) views eco_views || status=1; \
+	$(MAKE) eco_views || status=1; \
 	exit $$status
 
 signoff_base: $(BUILD)/6_final.gds
@@ -247,6 +248,22 @@ signoff_base: $(BUILD)/6_final.gds
 	$(MAKE) targets || status=1; \
 	exit $$status
 .PHONY: signoff signoff_base
+
+# RELEASE BARS
+# signoff run --release of both revisions side by side on what make signoff
+# built, each in a folder of its own. A release run applies every check and
+# the release bars, the record against runs/signoff.csv among them.
+RELEASE_JOBS ?= 7
+release:
+	status=0; \
+	signoff run signoff/scc.toml --release -j $(RELEASE_JOBS) --out build/signoff/scc_release \
+	    > $(LOG_DIR)/release_scc.log 2>&1 & base=$$!; \
+	signoff run signoff/scc_eco.toml --release -j $(RELEASE_JOBS) --out build/signoff/scc_eco_release \
+	    > $(LOG_DIR)/release_scc_eco.log 2>&1 || status=1; \
+	wait $$base || status=1; \
+	tail -1 $(LOG_DIR)/release_scc.log $(LOG_DIR)/release_scc_eco.log; \
+	exit $$status
+.PHONY: release
 
 clean_flow:
 	rm -rf $(BUILD)
