@@ -15,8 +15,9 @@ that database (see *Hand-off views*). The ECO revision passes sign-off in run ec
 (SIGNOFF PASS, 30 checks), and ``make eco_views`` wrote its views (see
 *Revisions*). Run signoff-6, ``make signoff`` from an empty ``build/`` on
 commit 2b2240c, rebuilt the base revision and gave the same picture, flow
-reports and sign-off figures as signoff-5. No release has been made yet, so
-these views are not those of a release.
+reports and sign-off figures as signoff-5, and run signoff-7 on commit
+737d644 rebuilt the same base database up to its GDS. No release has been
+made yet, so these views are not those of a release.
 
 Pins
 ----

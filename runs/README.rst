@@ -221,3 +221,13 @@ count of the kit's deck on the GDS.
      - 0
      - 758,131
      - ``signoff-6.rst``
+   * - ``signoff-7``
+     - 737d644, clean clone, empty ``build/``
+     - GDS of the base (identical to ``signoff-6``), stopped by hand at the start of sign-off
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - ``signoff-7.rst``

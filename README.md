@@ -48,7 +48,21 @@ been signed off from a clean checkout.
   figures `signoff-6` repeats exactly), but from a build folder that held
   the stages of `signoff-4`, not from an empty one.
 - Release 1.0 and the `v1.0` tag wait for one `make signoff` from an empty
-  `build/` that completes both revisions.
+  `build/` that completes both revisions, followed by `make release`. Run
+  `signoff-7` (commit 737d644, record `runs/signoff-7.rst`) started that run
+  in a clean clone on a machine of the same pace as that of `signoff-6`. It
+  rebuilt the base to GDS in 5 h 06 min, with the same picture, byte for
+  byte, and every line of `signoff-6`'s flow reports. It was stopped by hand
+  20 minutes into the sign-off runs (24 checks of the base passed, none
+  failed, no verdict), since the whole run with the release runs
+  would take about 9 h 40 min there (estimate), longer than the time that
+  was available for one run. About 4 h 30 min, and 25 min for `make
+  release`, are expected on the machine of `signoff-4` and `eco-3`. Most of
+  the time goes to detailed routing. Each of the base's detailed routes
+  (thirteen in `signoff-7`) runs pin access and its first iteration over
+  the whole block, and the timing ECO's own route
+  spends its late iterations on one area at a time. The item stands in
+  `signoff/pending` as `release-1.0`.
 
 **Not met:** both revisions miss the own clock tree targets at ss, and `make
 targets` fails on them (3 of 35 targets for the base, 3 of 37 for the ECO
@@ -121,9 +135,11 @@ Closed:
   four-state reset simulation pass on both revisions (*Verification*, *Own
   checks*).
 - CI places without the timing-driven passes of global placement. It ran in
-  9 min 14 s on a clean clone of commit 9933248 and 10 min 34 s on
-  commit 2b2240c, each beside a run of the flow (4 passed, 0 failed), and in 5 min
-  49 s on commit f2f41e3 alone on the earlier machine.
+  11 min 2 s on a clean clone of commit 3e1940a, 9 min 14 s on commit
+  9933248 and 10 min 34 s on commit 2b2240c, each beside a run of the flow
+  (4 passed, 0 failed; on 3e1940a `lock` did not apply, since that clone
+  did not lie beside the locked limits), and in 5 min 49 s on commit
+  f2f41e3 alone on the earlier machine.
 
 Open:
 
@@ -141,8 +157,9 @@ Open:
   routing. No stage balances the routed tree. Both rows stand in
   `signoff/pending`. Setup and hold pass at every corner with these trees.
 - Release 1.0: no `make signoff` from an empty `build/` has completed both
-  revisions in one run (see *Status*). The ECO revision's sign-off from
-  such a run is open.
+  revisions in one run (see *Status*; run `signoff-7` was stopped after the
+  base's GDS). The ECO revision's sign-off from such a run is open, and so
+  is `make release` (`signoff/pending`, `release-1.0`).
 
 ## ECO revision
 
@@ -194,7 +211,8 @@ ends with a line `ci: N passed, N failed`.
 | `make final`, `make gds` | antenna check with diodes under long wires, fill, final database, DEF, netlists, timing reports; GDS |
 | `make views` | hand-off views of the base revision in `build/scc/handoff` |
 | `make eco`, `make eco_signoff`, `make eco_views` | the ECO revision on the routed base database (`build/scc_eco`), its sign-off and own checks, its hand-off views in `build/scc_eco/handoff` |
-| `make signoff` | both revisions from a clean checkout: the base to GDS, then `signoff run signoff/scc.toml --record` with the own checks, side by side with the ECO and `signoff run signoff/scc_eco.toml --record` with its own checks, then the hand-off views of both |
+| `make signoff` | both revisions from a clean checkout: the base to GDS, then `signoff run signoff/scc.toml --record` with the own checks and the base's hand-off views, side by side with the ECO and `signoff run signoff/scc_eco.toml --record` with its own checks, then the ECO's hand-off views |
+| `make release` | after `make signoff`: `signoff run --release` of both revisions side by side, in `build/signoff/scc_release` and `build/signoff/scc_eco_release` |
 | `make scan_shift_sim`, `make four_state_sim`, `make targets` | the own checks alone |
 | `make eco_room` | setup slack at ss on the inputs of the ECO's compare, on the final base database |
 | `make check_floorplan` | the floorplan and scan targets against the placed database |
@@ -228,9 +246,11 @@ threads (global placement 9 min, detailed routing 15 min, antenna rounds 23
 min, timing ECO 73 min), and its whole sign-off run another 22 to 23 minutes
 (`-j 8`, nearly all of it DRC). The same stages took 5 h 13 min in run
 `signoff-6` on a slower machine of the same kind (timing ECO 2 h 45 min),
-with identical results. A `make signoff` of both revisions from an empty
-`build/` takes about 4 h 30 min on the first machine and about 8 h 30 min on
-the second (estimate).
+with identical results. Run `signoff-7` on a machine of the second
+kind took 5 h 06 min to GDS (`runs/signoff-7/stages.txt`). A `make signoff`
+of both revisions from an empty `build/` takes about 4 h 30 min on the
+first machine and about 8 h 30 min on the second, and `make release`
+another 25 and 72 minutes (estimates).
 
 ## Layout of the repository
 
