@@ -327,12 +327,55 @@ With the stage in place, the nine bench runs, line and branch coverage
 (100%), the mutant draw (30 of 30, and 20 of 20 in control logic) and the
 four-state simulation pass.
 
-Timing was not rerun for this change. ``rst_n`` still reaches two clock-gate
-enables without a register, that of the output buffer's valid bits (through
-its clear) and that of the grid write registers (through the request take).
-Both units sit in the south band near the port, and their slack, like that
-of the 25 new reset nets, is open until the next placed run. Equivalence, the
-gate-level simulation and the scan shift simulation were not run either.
+Runs signoff-3 to signoff-6 ran the whole sign-off on the design with the
+stage. In each of them the slack check on extracted parasitics (36 of 36
+items), equivalence (6 of 6), the gate-level simulation (18 of 18) and the
+scan shift simulation (6,204 flops in eight chains) passed. Runs signoff-5
+and signoff-6 passed sign-off as a whole. signoff-3 failed it on antennas and
+clock slew, and signoff-4 on antennas.
+
+The paths that still start at a reset port without a register were timed in
+OpenROAD on the routed database of run signoff-7, which gives the same
+result as signoff-6. It was loaded as the flow loads it, with the flow's
+extracted parasitics of ss_100C_1v60 and ff_n40C_1v95, the functional SDC
+with ``scan_en`` held at 0, propagated clocks and 5% OCV derates. Besides the
+25 ``rst_n_q`` copies, ``rst_n`` reaches 18 endpoints directly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Setup at ss (ns)
+     - Hold at ss / ff (ns)
+   * - ``u_stall.stall_q/D``
+     - +1.563
+     - +2.114 / +0.753
+   * - ``u_front_end.clu_ready`` register
+     - +1.672
+     - +1.206 / +0.419
+   * - Grid write clock gate and its copy (``u_grid_write.u_cg_write``, GATE)
+     - +1.891, +1.741
+     - +2.545 / +0.826, +2.712 / +0.887
+   * - Output buffer valid clock gate (``u_out_buffer.u_cg_valid``, GATE)
+     - +2.002
+     - +2.018 / +0.691
+   * - ``u_out_buffer.head_valid``, ``tail_valid``
+     - +2.735, +2.777
+     - +1.376 / +0.469, +1.561 / +0.520
+   * - 11 registers of ``u_grid_write`` (``reset_seen_q``, ``core_reset_q``,
+       ``acknowledge_toggle``, ``write_enable_q``)
+     - +2.303 to +2.810
+     - +1.358 to +1.933 / +0.454 to +0.627
+
+``s_axi_aresetn`` has no register stage. It reaches 19 registers on the AXI
+side, ``u_grid_write.axi_reset_q`` among them, and the enable of the CTRL
+clock gate. Its worst setup slack at ss is +8.934 ns
+(``u_axi_regs.arready_q/D``), and its worst hold slack +0.548 ns at ss and
++0.141 ns at ff (``u_axi_regs.ctrl_q[0]/D``). The same STA gives +0.388 ns
+for the block's worst setup path at ss, against +0.386 ns in the sign-off of
+signoff-6. The sign-off's own extraction in signoff-7 puts the stall register,
+``clu_ready`` and the three gate enables 29 to 39 ps lower (+1.524 ns at the
+stall register). This STA did not load the tt corner or the shift mode.
 
 ECO revision
 ------------
@@ -454,7 +497,8 @@ covers each case.
      - ECO bench ``load_reset``: ``rst_n`` first sampled low at ``w1`` and
        at ``w2``, for one, two and six cycles
 
-The cases ran at eight lanes only, and scan shift was not simulated for the
-ECO. With ``scan_en`` high the macro latches neither port, and the only
-readers of ``stall_next`` are scan flops that take their scan input. No ECO
-database has been timed, so E1 stays open until the ECO's sign-off STA.
+The cases ran at eight lanes only. The sign-off of run eco-3 timed the ECO
+database (setup at ss +0.041 ns, SIGNOFF PASS), which covers E1. Its scan
+shift simulation passed on 6,207 flops in eight chains, the three new
+``write_bank`` registers among them. The patched bench ran on the ECO netlist
+only in that sign-off's gate-level simulation (22 of 22 items).
