@@ -1,5 +1,5 @@
 DESIGN_JSON ?= design.json
-export THREADS ?= 8
+export THREADS ?= 12
 LANES ?=
 
 include flow/settings.mk
@@ -83,10 +83,10 @@ $(eval $(call stamp,scan_chains,$(BUILD)/3_1_place_global.odb flow/scan_chains.t
 $(eval $(call stamp,check_place,$(BUILD)/3_2_scan_chains.odb flow/check_place.tcl $(COMMON) $(SHIFT_SDC)))
 $(eval $(call stamp,place,$(BUILD)/3_2_scan_chains.odb flow/place.tcl $(COMMON),$(THREADS)))
 $(eval $(call stamp,cts,$(BUILD)/3_place.odb flow/cts.tcl flow/clock_split.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON),$(THREADS)))
-$(eval $(call stamp,route_global,$(BUILD)/4_cts.odb flow/route_global.tcl flow/reports.tcl $(COMMON),$(THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_MIN_ROUTING_LAYER)))
+$(eval $(call stamp,route_global,$(BUILD)/4_cts.odb flow/route_global.tcl flow/reports.tcl $(COMMON),$(THREADS) $(ANTENNA_GLOBAL_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_MIN_ROUTING_LAYER)))
 $(eval $(call stamp,route_detail,$(BUILD)/5_1_route_global.odb flow/route_detail.tcl $(COMMON),$(THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_MIN_ROUTING_LAYER)))
-$(eval $(call stamp,antennas,$(BUILD)/5_2_route_detail.odb flow/antennas.tcl flow/antenna_fix.tcl $(COMMON),$(THREADS) $(ANTENNA_ROUNDS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_MIN_ROUTING_LAYER)))
-$(eval $(call stamp,eco_timing,$(BUILD)/5_3_antennas.odb flow/extract.tcl flow/eco_timing.tcl flow/antenna_fix.tcl flow/reports.tcl $(COMMON),$(THREADS) $(ANTENNA_ROUNDS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_MIN_ROUTING_LAYER) $(RCX_RULES_SLOW) $(RCX_RULES_FAST)))
+$(eval $(call stamp,antennas,$(BUILD)/5_2_route_detail.odb flow/antennas.tcl $(COMMON),$(THREADS) $(ANTENNA_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_MIN_ROUTING_LAYER)))
+$(eval $(call stamp,eco_timing,$(BUILD)/5_3_antennas.odb flow/extract.tcl flow/eco_timing.tcl flow/antenna_fix.tcl flow/reports.tcl $(COMMON),$(THREADS) $(ANTENNA_ROUNDS) $(ANTENNA_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_MIN_ROUTING_LAYER) $(RCX_RULES_SLOW) $(RCX_RULES_FAST)))
 $(eval $(call stamp,finish,$(BUILD)/5_4_eco_timing.odb flow/finish.tcl flow/antenna_fix.tcl flow/antenna_wire.tcl flow/extract.tcl flow/report_final.tcl flow/reports.tcl $(COMMON),$(THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_MIN_ROUTING_LAYER) $(RCX_RULES_SLOW) $(RCX_RULES_FAST)))
 $(eval $(call stamp,gds,$(BUILD)/6_final.def flow/gds.py $(SRAM_LEF),$(TECH_LEF) $(CELL_LEF) $(CELL_GDS) $(SRAM_GDS) $(KLAYOUT_TECH)))
 
@@ -226,44 +226,69 @@ include scripts/own_checks.mk
 -include eco/eco.mk
 
 # SIGN-OFF
-# Builds the base revision to GDS, then signs it off with its record and own
-# checks and builds its hand-off views, while the ECO revision is built on
-# its database and signed off in turn (eco/eco.mk); the ECO's views come
-# last. Fails if any of them fails. The ECO's sessions take ECO_THREADS, so
-# that both fit the machine's cores.
+# From the base's GDS on, each revision has two sign-off runs side by side:
+# the recorded run with the own checks, and the release run, which applies
+# the release bars and compares its figures with runs/signoff.csv as
+# committed. The command takes no --record with --release, and a flow that
+# repeats itself gives both runs the same figures. The ECO revision is built
+# on the base database meanwhile, and each revision's hand-off views are built
+# beside its sign-off. The -j of each run is set so that the four runs and
+# the ECO's sessions fill the cores without oversubscribing them. Each run
+# writes its own log, and the verdicts are printed at the end. Fails if any
+# part fails.
+SIGNOFF_JOBS ?= 5
+RELEASE_JOBS ?= 4
 signoff: $(BUILD)/6_final.gds
+	@mkdir -p $(LOG_DIR)
 	status=0; \
-	{ base_status=0; $(MAKE) signoff_base || base_status=1; \
-	  $(MAKE) views || base_status=1; exit $$base_status; } & base=$$!; \
-	$(MAKE) eco_signoff || status=1; \
-	wait $$base || status=1; \
-	$(MAKE) eco_views || status=1; \
+	$(MAKE) signoff_base > $(LOG_DIR)/signoff_scc.log 2>&1 & record=$$!; \
+	$(MAKE) release_scc > $(LOG_DIR)/release_scc.log 2>&1 & release=$$!; \
+	$(MAKE) views > $(LOG_DIR)/views_scc.log 2>&1 & views=$$!; \
+	$(MAKE) eco_signoff_all || status=1; \
+	wait $$record || status=1; wait $$release || status=1; wait $$views || status=1; \
+	$(MAKE) signoff_verdicts; \
 	exit $$status
 
 signoff_base: $(BUILD)/6_final.gds
 	status=0; \
-	signoff run signoff/scc.toml -j $(THREADS) --record || status=1; \
+	signoff run signoff/scc.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) scan_shift_sim || status=1; \
 	$(MAKE) four_state_sim || status=1; \
 	$(MAKE) targets || status=1; \
 	exit $$status
-.PHONY: signoff signoff_base
 
-# RELEASE BARS
-# signoff run --release of both revisions side by side on what make signoff
-# built, each in a folder of its own. A release run applies every check and
-# the release bars, the record against runs/signoff.csv among them.
-RELEASE_JOBS ?= 7
-release:
+release_scc: $(BUILD)/6_final.gds
+	signoff run signoff/scc.toml --release -j $(RELEASE_JOBS) --out build/signoff/scc_release
+
+# The ECO revision's database, then its two sign-off runs and its views.
+eco_signoff_all: $(BUILD)/6_final.gds
+	$(MAKE) eco
 	status=0; \
-	signoff run signoff/scc.toml --release -j $(RELEASE_JOBS) --out build/signoff/scc_release \
-	    > $(LOG_DIR)/release_scc.log 2>&1 & base=$$!; \
-	signoff run signoff/scc_eco.toml --release -j $(RELEASE_JOBS) --out build/signoff/scc_eco_release \
-	    > $(LOG_DIR)/release_scc_eco.log 2>&1 || status=1; \
+	$(MAKE) eco_signoff > $(LOG_DIR)/signoff_scc_eco.log 2>&1 & record=$$!; \
+	$(MAKE) release_scc_eco > $(LOG_DIR)/release_scc_eco.log 2>&1 & release=$$!; \
+	$(MAKE) eco_views > $(LOG_DIR)/views_scc_eco.log 2>&1 || status=1; \
+	wait $$record || status=1; wait $$release || status=1; \
+	exit $$status
+
+release_scc_eco:
+	signoff run signoff/scc_eco.toml --release -j $(RELEASE_JOBS) --out build/signoff/scc_eco_release
+
+signoff_verdicts:
+	@for log in signoff_scc release_scc signoff_scc_eco release_scc_eco; do \
+	    echo "$$log: $$(grep -h '^SIGNOFF ' $(LOG_DIR)/$$log.log | tail -1)"; \
+	done; \
+	for log in signoff_scc signoff_scc_eco; do grep -h -E '^(PASS|FAIL)  (scan_shift_sim|four_state_sim|targets)' $(LOG_DIR)/$$log.log; done
+
+# Both release runs side by side on what make signoff built.
+release:
+	@mkdir -p $(LOG_DIR)
+	status=0; \
+	$(MAKE) release_scc > $(LOG_DIR)/release_scc.log 2>&1 & base=$$!; \
+	$(MAKE) release_scc_eco > $(LOG_DIR)/release_scc_eco.log 2>&1 || status=1; \
 	wait $$base || status=1; \
 	tail -1 $(LOG_DIR)/release_scc.log $(LOG_DIR)/release_scc_eco.log; \
 	exit $$status
-.PHONY: release
+.PHONY: signoff signoff_base release_scc eco_signoff_all release_scc_eco signoff_verdicts release
 
 clean_flow:
 	rm -rf $(BUILD)

@@ -55,8 +55,8 @@ $(ECO_STAMP_DIR)/$(1): FORCE $(ECO_SRC)/design.json | $(filter $(ECO_BUILD)/% $(
 endef
 
 $(eval $(call eco_stamp,synth,$$(eco_rtl_files) flow/synth.tcl $(ECO_VIEWS)/$(SRAM).lib,$(LANES) $(SLOW_LIB) $(SYNTH_DONT_USE) $(CLOCK_PERIOD_PS)))
-$(eval $(call eco_stamp,eco,$(ECO_BASE)/6_final.odb $(ECO_BASE)/1_synth.v $(ECO_BASE)/reports/scan_chains.txt $(ECO_BUILD)/1_synth.v flow/eco.tcl flow/antenna_fix.tcl $(COMMON) $(ECO_VIEWS)/$(SRAM).lib,$(ANTENNA_ROUNDS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_MIN_ROUTING_LAYER) $(DONT_USE_CELLS) $(ECO_THREADS)))
-$(eval $(call eco_stamp,eco_repair,$(ECO_BUILD)/7_1_eco.odb flow/eco_repair.tcl flow/extract.tcl flow/antenna_fix.tcl flow/antenna_wire.tcl $(COMMON) $(ECO_VIEWS)/$(SRAM).lib,$(ANTENNA_ROUNDS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_MIN_ROUTING_LAYER) $(DONT_USE_CELLS) $(ECO_THREADS) $(RCX_RULES_SLOW) $(RCX_RULES_FAST)))
+$(eval $(call eco_stamp,eco,$(ECO_BASE)/6_final.odb $(ECO_BASE)/1_synth.v $(ECO_BASE)/reports/scan_chains.txt $(ECO_BUILD)/1_synth.v flow/eco.tcl flow/antenna_fix.tcl $(COMMON) $(ECO_VIEWS)/$(SRAM).lib,$(ANTENNA_ROUNDS) $(ANTENNA_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_MIN_ROUTING_LAYER) $(DONT_USE_CELLS) $(ECO_THREADS)))
+$(eval $(call eco_stamp,eco_repair,$(ECO_BUILD)/7_1_eco.odb flow/eco_repair.tcl flow/extract.tcl flow/antenna_fix.tcl flow/antenna_wire.tcl $(COMMON) $(ECO_VIEWS)/$(SRAM).lib,$(ANTENNA_ROUNDS) $(ANTENNA_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_MIN_ROUTING_LAYER) $(DONT_USE_CELLS) $(ECO_THREADS) $(RCX_RULES_SLOW) $(RCX_RULES_FAST)))
 $(eval $(call eco_stamp,report,$(ECO_BUILD)/7_eco.odb flow/extract.tcl flow/report_final.tcl flow/reports.tcl $(COMMON),$(RCX_RULES_SLOW) $(RCX_RULES_FAST)))
 $(eval $(call eco_stamp,gds,$(ECO_BUILD)/7_eco.def flow/gds.py $(ECO_VIEWS)/$(SRAM).lef,$(TECH_LEF) $(CELL_LEF) $(CELL_GDS) $(SRAM_GDS) $(KLAYOUT_TECH)))
 
@@ -119,7 +119,7 @@ $(ECO_BUILD)/7_eco.gds: $(ECO_STAMP_DIR)/gds $(ECO_REPORT_DIR)/eco_timing.txt
 # grid with the base database.
 eco_signoff: $(ECO_BUILD)/7_eco.gds
 	status=0; \
-	signoff run signoff/scc_eco.toml -j $(ECO_THREADS) --record || status=1; \
+	signoff run signoff/scc_eco.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) scan_shift_sim SCAN_NETLIST=$(ECO_BUILD)/7_eco.v SCAN_CHAINS_REPORT=$(ECO_REPORT_DIR)/scan_chains.txt \
 	    CHECK_DIR=$(ECO_BUILD)/checks || status=1; \
 	$(MAKE) four_state_sim FOUR_STATE_DESIGN=$(ECO_SRC)/design.json CHECK_DIR=$(ECO_BUILD)/checks || status=1; \

@@ -81,7 +81,7 @@ proc antenna_repair {rounds report_file drc_file log_prefix {channel ""}} {
         set violations [check_antennas]
         antenna_say $channel "$log_prefix: antenna round $round, $violations nets over the antenna ratio"
         if {$violations == 0} break
-        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
         detailed_route -output_drc $drc_file -verbose 1
         global_connect
     }
@@ -95,7 +95,7 @@ proc antenna_repair {rounds report_file drc_file log_prefix {channel ""}} {
             set violations [check_antennas]
             antenna_say $channel "$log_prefix: antenna round $round after the fallback, $violations nets over the antenna ratio"
             if {$violations == 0} break
-            repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+            repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
             detailed_route -output_drc $drc_file -verbose 1
             global_connect
         }

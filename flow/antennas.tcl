@@ -6,17 +6,29 @@ set_thread_count $::env(THREADS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(CLOCK_MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Diodes are legalised with the same spacing rules as the placement stages.
-set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
-
 # ANTENNA REPAIR
-# Each round puts diodes on the nets that still break the rule and routes
-# them again; what is left then gets the buffer fallback. The count of each
-# round goes to the report.
-source $::env(FLOW_DIR)/antenna_fix.tcl
+# The global routes took their diodes before detailed routing, so only a few
+# nets are left over the ratio here. They get diodes beside their gates, with
+# every other cell locked, and the timing ECO's route joins them.
 set report [open $::env(REPORT_DIR)/antennas.txt w]
-antenna_repair $::env(ANTENNA_ROUNDS) $::env(REPORT_DIR)/antennas.rpt $::env(REPORT_DIR)/antennas_drc.rpt antennas $report
+set violations [check_antennas -report_file $::env(REPORT_DIR)/antennas.rpt]
+puts $report "antennas: $violations nets over the antenna ratio after detailed routing"
+if {$violations > 0} {
+    set block [ord::get_db_block]
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    global_connect
+}
 close $report
-global_connect
 
 write_db $::env(OUT_DB)

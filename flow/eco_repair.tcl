@@ -73,7 +73,7 @@ proc strengthen_rounds {label} {
 }
 
 strengthen_rounds "before timing repair"
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_gate_cloning \
+repair_timing -setup -setup_margin 0.45 -repair_tns 100 -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal -skip_pin_swap
 strengthen_rounds "after timing repair"
 report_worst_slack -max

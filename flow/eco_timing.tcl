@@ -25,29 +25,16 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-# Clock nets are left as the tree stage built them. repair_clock_nets at
-# 300 um here put chains of clkbuf_1 into the clk trunk, which moved the clk
-# registers 2.8 ns later than the s_axi_aclk ones at the fast corner.
-# Slew and capacitance are repaired on parasitics estimated from the
-# placement, since a net that repair splits has no extracted parasitics and
-# looked unloaded: with the extracted ones alone, repair put clkbuf_1 cells
-# on nets of 1 mm (run signoff-1). The smallest buffers are left out for the
-# same reason. Timing is then repaired on the extracted parasitics.
-set_dont_use {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__buf_1}
-estimate_parasitics -placement
-repair_design -slew_margin 30 -cap_margin 30 -max_wire_length 800
-read_spef -corner slow $::env(SLOW_SPEF)
-read_spef -corner fast $::env(FAST_SPEF)
 
-# Some routes detour far beyond their placement estimate (a buf_4 into nine
-# multiplexer selects along a macro edge took 2.2 mm for 0.46 mm of half
-# perimeter), so their slew shows only in the extracted parasitics. Slew is
-# repaired once more on those, without the two smallest buffer sizes, because
-# a net that this repair splits has no parasitics until the next extraction.
-set_dont_use {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__buf_2}
+# Slew and capacitance were repaired with a margin of 30% at global route, on
+# estimates that every net has, so the routed block needs only a few changes.
+# Repair here works on the extracted parasitics and leaves out the two
+# smallest buffer sizes, since a net that it splits has no parasitics until
+# the next extraction. Clock nets are left as the tree stage built them.
+set_dont_use {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__buf_2}
 repair_design -slew_margin 10 -cap_margin 10
 
-# On extracted parasitics repair only resizes, and it can leave a driver
+# On extracted parasitics repair mostly resizes, and it can leave a driver
 # whose wire dominates: in a trial on signoff-3's placed database a buf_4 at
 # a channel mouth drove 900 um to the din0[29] pins of banks 5 and 6, which
 # read 1.078 ns at ss against the 1 ns limit after both repairs. A driver of
@@ -118,10 +105,13 @@ foreach {name net} $touched {
 }
 puts "eco_timing: $changed cells added, moved or resized, [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/eco_timing_congestion.rpt
+
+# DETAILED ROUTE
+# One route joins the changed nets and the diodes that the antenna stage put
+# on the nets left over the ratio. Rounds of diodes follow only if nets still
+# break the rule.
 detailed_route -output_drc $::env(REPORT_DIR)/eco_timing_drc.rpt -verbose 1
 global_connect
-
-# Rerouted nets can break the antenna rule again.
 source $::env(FLOW_DIR)/antenna_fix.tcl
 antenna_repair $::env(ANTENNA_ROUNDS) $::env(REPORT_DIR)/eco_timing_antennas.rpt \
     $::env(REPORT_DIR)/eco_timing_drc.rpt eco_timing

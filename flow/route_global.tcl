@@ -20,11 +20,13 @@ global_route -congestion_iterations 50 -congestion_report_file $::env(REPORT_DIR
     -verbose
 
 # TIMING REPAIR
-# Parasitics now follow the routes. New and resized cells are placed and
-# routed incrementally, and setup is repaired once more on the new routes.
+# Parasitics now follow the routes. Slew and capacitance are repaired with a
+# margin of 30%, so that the extracted block needs only a few changes in the
+# timing ECO. New and resized cells are placed and routed incrementally, and
+# setup is repaired once more on the new routes.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 800
+repair_design -slew_margin 30 -cap_margin 30 -max_wire_length 800
 repair_timing -setup -repair_tns 100 -setup_margin 0.1
 repair_timing -hold -hold_margin 0.08 -setup_margin 0.0
 set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
@@ -37,8 +39,21 @@ repair_timing -setup -repair_tns 100 -setup_margin 0.1
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/route_global_congestion.rpt
 
-# Antennas are repaired after detailed routing, on the real wires. Repair
-# on the global routes put 14,444 diodes into this block.
+# ANTENNAS ON THE GLOBAL ROUTES
+# Most nets that break the rule run far on met3 or met4 into a gate that the
+# driver reaches only through the layer above. Repair first moves a piece of
+# such a wire next to the gate to the upper layer (a jumper) where there is
+# room, and puts diodes on the rest, so that the first detailed route
+# carries them. Setup is then repaired once more with the diodes in place.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin $::env(ANTENNA_GLOBAL_MARGIN)
+check_antennas -report_file $::env(REPORT_DIR)/route_global_antennas.rpt
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -repair_tns 100 -setup_margin 0.1
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/route_global_congestion.rpt
+
 check_placement
 global_connect
 

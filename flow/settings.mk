@@ -41,8 +41,14 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export CLOCK_MIN_ROUTING_LAYER = met3
 export SUPPLY_LAYER = met5
-# Each round of antenna repair puts diodes on the nets that still break
-# the rule and routes them again, about 10 minutes at eight threads.
+# Antennas are repaired on the global routes toward a ratio 20% below the
+# rule, since detailed routing lengthens some wires. On routed wires the
+# margin is 10%, so that a later round gives diodes to the nets that a change
+# rerouted and leaves the others alone: on the routed base of run signoff-7,
+# a margin of 30% took in 89 nets that pass the rule (4,515 diodes), and one
+# of 10% none. Each round after detailed routing routes the block again.
+export ANTENNA_GLOBAL_MARGIN = 20
+export ANTENNA_MARGIN = 10
 export ANTENNA_ROUNDS = 3
 # Extraction rules of the kit: maximum RC for the slow corner, minimum RC for
 # the fast one, as sign-off extracts them.
