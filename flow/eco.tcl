@@ -666,11 +666,11 @@ puts "eco: [dict size $free] nets open to repair, [llength $held] held"
 # each would pass the limit of cells too; slew and capacitance still hold.
 estimate_parasitics -placement
 repair_design
-# Buffers of the base are kept, since a removed cell counts against the
-# frozen placement. Setup is repaired toward the base's own margin at ss,
-# by sizing alone, because the buffers of the long wires leave few of the
-# ECO's 150 added cells.
-repair_timing -setup -setup_margin 0.45 -repair_tns 100 -skip_buffer_removal -skip_buffering -skip_gate_cloning
+# Buffers of the base are kept: a removed cell counts against the frozen
+# placement. The margin toward the base's own is taken by sizing after
+# routing (flow/eco_repair.tcl), since here the new paths need buffers and
+# the buffers of the long wires leave few of the ECO's 150 added cells.
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -skip_buffer_removal
 foreach net $held {
     $net setDoNotTouch 0
