@@ -44,13 +44,19 @@ global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/route_g
 # driver reaches only through the layer above. Repair first moves a piece of
 # such a wire next to the gate to the upper layer (a jumper) where there is
 # room, and puts diodes on the rest, so that the first detailed route
-# carries them. Setup is then repaired once more with the diodes in place.
+# carries them.
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin $::env(ANTENNA_GLOBAL_MARGIN)
 check_antennas -report_file $::env(REPORT_DIR)/route_global_antennas.rpt
 
+# Slew, capacitance, setup and hold are repaired once more with the diodes
+# in place. Without this, nets that took a dozen diodes left the stage at up
+# to 3.8 ns of slew at ss, and two of them were still over 1 ns after the
+# timing ECO (run signoff-8).
 estimate_parasitics -global_routing
 global_route -start_incremental
+repair_design -slew_margin 30 -cap_margin 30 -max_wire_length 800
 repair_timing -setup -repair_tns 100 -setup_margin 0.1
+repair_timing -hold -hold_margin 0.08 -setup_margin 0.0
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/route_global_congestion.rpt
 
