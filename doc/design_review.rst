@@ -502,3 +502,86 @@ database (setup at ss +0.041 ns, SIGNOFF PASS), which covers E1. Its scan
 shift simulation passed on 6,207 flops in eight chains, the three new
 ``write_bank`` registers among them. The patched bench ran on the ECO netlist
 only in that sign-off's gate-level simulation (22 of 22 items).
+
+Review of the flow's run time
+-----------------------------
+
+The records, logs and reports of runs signoff-6, signoff-7, eco-2 and eco-3
+were read after ``make signoff`` of both revisions was estimated at about
+9 h 40 min on the machine of signoff-6 and signoff-7. Nothing was run for the
+review itself. The trials that followed are run ``flow-3``, and the flow
+change was run in full as ``signoff-8``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 35 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Antennas are repaired by whole-block detailed routes. After the first
+       route 868 nets break the rule, and three rounds of diodes, each a
+       detailed route with pin access over the whole block, take 50 min.
+     - serious
+     - The violators are mostly single-load nets of the repair's buffer
+       chains, 464 um long at the median, whose piece at the gate runs on
+       met1 to met3 while the driver joins it only through the layer above
+       (703 of 1,014 pins), or whose met4 wire is too long for one small
+       gate (208). Antennas are now repaired on the global routes, with
+       jumpers to the upper layer first and diodes for the rest, and the
+       few nets that detailed routing leaves get diodes that the timing
+       ECO's route joins.
+     - ``flow-3``: 128 nets over the rule after the first detailed route,
+       against 868
+   * - F2
+     - The timing ECO reroutes a large part of the block: 307 cells
+       changed, 952 nets routed again and seven detailed routes.
+     - serious
+     - 297 of the 307 changes came from its slew repair on placement
+       estimates with a 30% margin. That margin now applies at global
+       route, on the fitted layer figures of each corner, and the ECO
+       repairs on the extracted parasitics only. Its one route carries the
+       antenna stage's diodes, and rounds follow only for nets still over
+       the rule.
+     - ``flow-3``: 31 changes in the same repair on ``signoff-7``'s routed
+       database; ``signoff-8``
+   * - F3
+     - The functional ECO disturbs far more than its own logic: 735 diodes
+       and 1,469 nets routed again in ``eco-3`` for 58 copied gates and
+       three flops.
+     - serious
+     - Its antenna rounds repaired with a 30% margin over the whole block,
+       which takes in the base's nets between 70% and 80% of the rule (89
+       nets and 4,515 diodes on ``signoff-7``'s base, none at 10%). Rounds on
+       routed wires now use 10%.
+     - ``flow-3``; ``signoff-8``
+   * - F4
+     - The ECO revision's setup margin at ss is +0.041 ns against +0.386 ns
+       for the base, and ``runs/eco-3/`` holds no path report.
+     - minor
+     - The sizing repair after the ECO's route now aims at 0.45 ns. The
+       ECO's buffers before routing stay at a 0.1 ns margin, since the ECO
+       has 4 of its 150 added cells to spare. Each ECO record now holds the
+       worst setup and hold paths of sign-off.
+     - ``signoff-8``
+   * - F5
+     - Each revision needs a recorded sign-off run and a release run, one
+       after the other.
+     - minor
+     - The command refuses ``--record`` with ``--release`` ("CI and releases
+       compare figures with the record; write it in a run of your own"), so
+       ``make signoff`` runs both of each revision side by side (``-j 5`` and
+       ``-j 4``), the ECO's sessions on 6 threads, and the base build on 12.
+     - ``signoff-8``
+   * - F6
+     - The reset stage's closing note still said that its timing,
+       equivalence, gate-level and scan shift simulation were not run, and
+       the ECO section that no ECO database had been timed.
+     - minor
+     - Both notes name the runs that have since covered them, with the
+       slack of the paths that still start at a reset port without a
+       register.
+     - this document, *Reset register stage* and *ECO revision*

@@ -231,3 +231,23 @@ count of the kit's deck on the GDS.
      -
      -
      - ``signoff-7.rst``
+   * - ``flow-3``
+     - 737d644 (trials), a81d3c8, bc4ceda
+     - trials on ``signoff-7``'s build: antennas on the global routes (128 nets over the rule after detailed routing, against 868), the timing ECO's repair, the ECO's antenna margin
+     - +0.063 (global route)
+     - 0.000
+     - +0.058 (ff, global route)
+     - 0
+     -
+     - 754,575 (global route, with diodes)
+     - ``flow-3.rst``
+   * - ``signoff-8``
+     - bc4ceda, clean clone, empty ``build/``
+     - base to GDS in 2 h 02 min, SIGNOFF FAIL on ``electrical`` (two nets over 1 ns); ECO stages; stopped by hand
+     - +0.364
+     - 0.000
+     - +0.048
+     - 0
+     - 0
+     - 755,586
+     - ``signoff-8.rst``

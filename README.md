@@ -21,9 +21,10 @@ Fill, taps and the power straps are left out.
 ## Status
 
 **No release has been made, and the block is not signed off in full.** The
-base revision reaches SIGNOFF PASS from a clean checkout, but both revisions
-miss the own clock tree targets (below), and the ECO revision has not yet
-been signed off from a clean checkout.
+base revision reached SIGNOFF PASS from a clean checkout with the flow of
+commit 2b2240c, but both revisions miss the own clock tree targets (below),
+the ECO revision has not yet been signed off from a clean checkout, and the
+faster flow of the current commit has not yet given a passing sign-off.
 
 - Base revision `scc`: one `make signoff`, in a clean clone of commit
   2b2240c with an empty `build/`, built it from synthesis to GDS and signed
@@ -48,20 +49,23 @@ been signed off from a clean checkout.
   figures `signoff-6` repeats exactly), but from a build folder that held
   the stages of `signoff-4`, not from an empty one.
 - Release 1.0 and the `v1.0` tag wait for one `make signoff` from an empty
-  `build/` that completes both revisions, followed by `make release`. Run
-  `signoff-7` (commit 737d644, record `runs/signoff-7.rst`) started that run
-  in a clean clone on a machine of the same pace as that of `signoff-6`. It
-  rebuilt the base to GDS in 5 h 06 min, with the same picture, byte for
-  byte, and every line of `signoff-6`'s flow reports. It was stopped by hand
-  20 minutes into the sign-off runs (24 checks of the base passed, none
-  failed, no verdict), since the whole run with the release runs
-  would take about 9 h 40 min there (estimate), longer than the time that
-  was available for one run. About 4 h 30 min, and 25 min for `make
-  release`, are expected on the machine of `signoff-4` and `eco-3`. Most of
-  the time goes to detailed routing. Each of the base's detailed routes
-  (thirteen in `signoff-7`) runs pin access and its first iteration over
-  the whole block, and the timing ECO's own route
-  spends its late iterations on one area at a time. The item stands in
+  `build/` that signs off both revisions with their release bars. Runs
+  `signoff-6` and `signoff-7` (commit 737d644) showed that the flow of that
+  time took 5 h 06 min to the base's GDS on this machine and about 9 h 40 min
+  for the whole run (estimate), so the flow was changed at its causes (run
+  `flow-3`, *Design review*, F1 to F6): antennas are repaired on the global
+  routes, the timing ECO repairs on the extracted parasitics and routes once,
+  and the recorded and release sign-off runs of each revision go side by
+  side. Run `signoff-8` (commit bc4ceda, record `runs/signoff-8.rst`) built
+  the base to GDS in 2 h 02 min with 4 detailed routes instead of 13. Its
+  sign-off failed `electrical` on two nets over 1 ns of slew, which carry a
+  dozen antenna diodes each and were not repaired after the diodes. Commit
+  e6d3f1a repairs slew after the diodes. Its trial (run `flow-3`, trial D)
+  changed only 3 cells in the timing ECO, but its final report still shows
+  two nets at 1.19 and 1.08 ns, so the slew of diode-laden nets is still
+  open. The ECO stages of `signoff-8` took about 2 h 15 min, most of it in
+  antenna rounds, and the run was stopped by hand before the ECO's
+  sign-off. The item stands in
   `signoff/pending` as `release-1.0`.
 
 **Not met:** both revisions miss the own clock tree targets at ss, and `make
@@ -119,9 +123,12 @@ Closed:
 - Flow from synthesis to GDS in `make`: scan chains stitched by placement;
   clock gates copied to their registers; clock nets on met3 and met4, split
   by estimated slew after the tree; per-corner parasitics fitted to the
-  block's own extraction (`scripts/rc_fit.py`); antenna repair with a LEF
-  copy of the SRAM that carries antenna figures, a buffer fallback and
-  diodes under long wires; a timing ECO on the routed block; fill and GDS.
+  block's own extraction (`scripts/rc_fit.py`); antenna repair on the
+  global routes (jumpers, then diodes), with a LEF copy of the SRAM that
+  carries antenna figures, diodes for what detailed routing leaves, a
+  buffer fallback and diodes under long wires; a timing ECO on the routed
+  block that repairs on the extracted parasitics and routes once; fill and
+  GDS.
 - Base revision: SIGNOFF PASS in run `signoff-6`, 28 checks (and `lock` apart). Setup and hold
   pass in both modes at every corner. Slew, capacitance and fanout pass, and
   so do clock slew, antennas, DRC, LVS, IR drop and power.
@@ -207,12 +214,12 @@ ends with a line `ci: N passed, N failed`.
 | `make synth` | netlist `build/scc/1_synth.v` and counts by unit |
 | `make place` | floorplan, placement, scan chains and repair, `build/scc/3_place.odb` |
 | `make cts`, `make route_global`, `make route_detail` | clock trees, global and detailed routing |
-| `make antennas`, `make eco_timing` | antenna repair; timing ECO on the routed block |
+| `make antennas`, `make eco_timing` | diodes on the nets that detailed routing left over the antenna rule; timing ECO on the routed block, whose one route joins them |
 | `make final`, `make gds` | antenna check with diodes under long wires, fill, final database, DEF, netlists, timing reports; GDS |
 | `make views` | hand-off views of the base revision in `build/scc/handoff` |
 | `make eco`, `make eco_signoff`, `make eco_views` | the ECO revision on the routed base database (`build/scc_eco`), its sign-off and own checks, its hand-off views in `build/scc_eco/handoff` |
-| `make signoff` | both revisions from a clean checkout: the base to GDS, then `signoff run signoff/scc.toml --record` with the own checks and the base's hand-off views, side by side with the ECO and `signoff run signoff/scc_eco.toml --record` with its own checks, then the ECO's hand-off views |
-| `make release` | after `make signoff`: `signoff run --release` of both revisions side by side, in `build/signoff/scc_release` and `build/signoff/scc_eco_release` |
+| `make signoff` | both revisions from a clean checkout: the base to GDS, then for each revision `signoff run --record` with the own checks and `signoff run --release`, side by side, and its hand-off views; the ECO revision is built on the base database meanwhile. Logs in `build/scc/logs/{signoff,release}_{scc,scc_eco}.log`, verdicts printed at the end |
+| `make release` | the two release runs alone, on what is built, in `build/signoff/scc_release` and `build/signoff/scc_eco_release` |
 | `make scan_shift_sim`, `make four_state_sim`, `make targets` | the own checks alone |
 | `make eco_room` | setup slack at ss on the inputs of the ECO's compare, on the final base database |
 | `make check_floorplan` | the floorplan and scan targets against the placed database |
@@ -239,18 +246,18 @@ budgets, clocks, resets, scan, supplies, keep-outs and what differs between
 the revisions.
 
 `build/` is where every result goes. A stage is redone when the content of
-its inputs changes. `THREADS` (default 8) sets the thread count of OpenROAD,
-and runs repeat exactly at a fixed count. Stages record it, so use one count
-throughout. Run `signoff-4` took 2 h 18 min from synthesis to GDS on 8
-threads (global placement 9 min, detailed routing 15 min, antenna rounds 23
-min, timing ECO 73 min), and its whole sign-off run another 22 to 23 minutes
-(`-j 8`, nearly all of it DRC). The same stages took 5 h 13 min in run
-`signoff-6` on a slower machine of the same kind (timing ECO 2 h 45 min),
-with identical results. Run `signoff-7` on a machine of the second
-kind took 5 h 06 min to GDS (`runs/signoff-7/stages.txt`). A `make signoff`
-of both revisions from an empty `build/` takes about 4 h 30 min on the
-first machine and about 8 h 30 min on the second, and `make release`
-another 25 and 72 minutes (estimates).
+its inputs changes. `THREADS` (default 12) sets the thread count of OpenROAD
+for the base build, and `ECO_THREADS` (default 6) that of the ECO stages,
+which run beside the base's sign-off. Runs repeat exactly at a fixed count.
+Stages record it, so use one count throughout. The sign-off runs take `-j
+SIGNOFF_JOBS` (5) for the recorded runs and `-j RELEASE_JOBS` (4) for the
+release runs, so that the two runs of the base and the ECO's sessions fill
+the 15 cores. On the machine of runs `signoff-6` to `signoff-8`, the base
+took 2 h 02 min from synthesis to GDS in run `signoff-8`
+(`runs/signoff-8/stages.txt`), against 5 h 06 min with the flow of
+`signoff-7`. The sign-off runs take about 70 minutes each, nearly all of it
+DRC. The ECO's first stage ran for 2 h 18 min in `signoff-8`, most of it
+in antenna rounds, which are still the largest cost of the ECO.
 
 ## Layout of the repository
 
