@@ -534,8 +534,8 @@ change was run in full as ``signoff-8``.
        jumpers to the upper layer first and diodes for the rest, and the
        few nets that detailed routing leaves get diodes that the timing
        ECO's route joins.
-     - ``flow-3``: 128 nets over the rule after the first detailed route,
-       against 868
+     - ``flow-3`` and ``signoff-8``: 128 nets over the rule after the first
+       detailed route, against 868, and 4 detailed routes instead of 13
    * - F2
      - The timing ECO reroutes a large part of the block: 307 cells
        changed, 952 nets routed again and seven detailed routes.
@@ -547,7 +547,8 @@ change was run in full as ``signoff-8``.
        antenna stage's diodes, and rounds follow only for nets still over
        the rule.
      - ``flow-3``: 31 changes in the same repair on ``signoff-7``'s routed
-       database; ``signoff-8``
+       database; ``signoff-8``: 39 cells and 81 nets; trial D: 3 cells and
+       6 nets, with two nets still over 1 ns of slew (open)
    * - F3
      - The functional ECO disturbs far more than its own logic: 735 diodes
        and 1,469 nets routed again in ``eco-3`` for 58 copied gates and
@@ -557,16 +558,18 @@ change was run in full as ``signoff-8``.
        which takes in the base's nets between 70% and 80% of the rule (89
        nets and 4,515 diodes on ``signoff-7``'s base, none at 10%). Rounds on
        routed wires now use 10%.
-     - ``flow-3``; ``signoff-8``
+     - ``flow-3``; open: in ``signoff-8`` the ECO's own route still left
+       53 nets over the rule, and its rounds took most of 2 h 18 min
    * - F4
      - The ECO revision's setup margin at ss is +0.041 ns against +0.386 ns
        for the base, and ``runs/eco-3/`` holds no path report.
      - minor
      - The sizing repair after the ECO's route now aims at 0.45 ns. The
        ECO's buffers before routing stay at a 0.1 ns margin, since the ECO
-       has 4 of its 150 added cells to spare. Each ECO record now holds the
-       worst setup and hold paths of sign-off.
-     - ``signoff-8``
+       has 4 of its 150 added cells to spare. The ECO's records are to hold
+       the worst setup and hold paths of sign-off.
+     - open: ``signoff-8`` was stopped before the ECO's sign-off, so the
+       new margin is not measured
    * - F5
      - Each revision needs a recorded sign-off run and a release run, one
        after the other.
