@@ -509,8 +509,8 @@ Review of the flow's run time
 The records, logs and reports of runs signoff-6, signoff-7, eco-2 and eco-3
 were read after ``make signoff`` of both revisions was estimated at about
 9 h 40 min on the machine of signoff-6 and signoff-7. Nothing was run for the
-review itself. The trials that followed are run ``flow-3``, and the flow
-change was run in full as ``signoff-8``.
+review itself. The trials that followed are runs ``flow-3`` and
+``flow-4``, and the flow change was run in full as ``signoff-8``.
 
 .. list-table::
    :header-rows: 1
@@ -535,7 +535,9 @@ change was run in full as ``signoff-8``.
        few nets that detailed routing leaves get diodes that the timing
        ECO's route joins.
      - ``flow-3`` and ``signoff-8``: 128 nets over the rule after the first
-       detailed route, against 868, and 4 detailed routes instead of 13
+       detailed route, against 868, and 4 detailed routes instead of 13.
+       The slew of the nets that kept a dozen diodes is the router's
+       detours, not the diodes (``flow-4``): see F7
    * - F2
      - The timing ECO reroutes a large part of the block: 307 cells
        changed, 952 nets routed again and seven detailed routes.
@@ -559,7 +561,10 @@ change was run in full as ``signoff-8``.
        nets and 4,515 diodes on ``signoff-7``'s base, none at 10%). Rounds on
        routed wires now use 10%.
      - ``flow-3``; open: in ``signoff-8`` the ECO's own route still left
-       53 nets over the rule, and its rounds took most of 2 h 18 min
+       53 nets over the rule, and its rounds took most of 2 h 18 min.
+       Repair on the ECO's global routes, as in the base, stopped its
+       detailed route with DRT-1231 and 22,569 violations (``flow-4``,
+       trial E) and was dropped
    * - F4
      - The ECO revision's setup margin at ss is +0.041 ns against +0.386 ns
        for the base, and ``runs/eco-3/`` holds no path report.
@@ -588,3 +593,21 @@ change was run in full as ``signoff-8``.
        slack of the paths that still start at a reset port without a
        register.
      - this document, *Reset register stage* and *ECO revision*
+   * - F7
+     - Nets over the 1 ns slew limit at ss after the timing ECO: two in
+       ``signoff-8`` (1.784 and 1.37 ns) and two in ``flow-3``, trial D
+       (1.19 and 1.08 ns), each with a row of antenna diodes.
+     - serious
+     - The global router took them far around their pins where the channel
+       mouths beside the SRAMs were full (2,380 um of guides for a 379 um
+       net, out to the core's left edge), and ``repair_design`` buffers by
+       the Steiner tree of the pins, so it saw a short net behind a buf_16.
+       Nets with such a detour and a load over 0.7 ns now get a buffer at
+       the far point of their route in the global route stage, also after
+       its last incremental routes (``flow/detours.tcl``).
+     - open: ``flow-4``, trials F and F2. The buffers fixed the four
+       nets of trial D, but new detours came with the last incremental
+       routes, F left 2 pins over 1 ns after detailed routing, and F2's
+       extra rounds left none at global route but strung 31 buffers on a
+       path to -5.148 ns of setup. The detours themselves, at the channel
+       mouths and the core's edges, are the cause still to remove

@@ -251,3 +251,13 @@ count of the kit's deck on the GDS.
      - 0
      - 755,586
      - ``signoff-8.rst``
+   * - ``flow-4``
+     - e6d3f1a (trials)
+     - trials on ``flow-3`` trial D's build: cause of the nets over 1 ns of slew (global route detours round the SRAM channels), buffers at the far point of a detour (F, F2), antenna repair on the ECO's global routes (E, stopped with DRT-1231)
+     - -5.148 (F2, global route)
+     - -6.745
+     - +0.072 (ff, global route)
+     - 0
+     -
+     - 763,087 (F2, global route)
+     - ``flow-4.rst``

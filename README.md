@@ -62,11 +62,19 @@ faster flow of the current commit has not yet given a passing sign-off.
   dozen antenna diodes each and were not repaired after the diodes. Commit
   e6d3f1a repairs slew after the diodes. Its trial (run `flow-3`, trial D)
   changed only 3 cells in the timing ECO, but its final report still shows
-  two nets at 1.19 and 1.08 ns, so the slew of diode-laden nets is still
-  open. The ECO stages of `signoff-8` took about 2 h 15 min, most of it in
-  antenna rounds, and the run was stopped by hand before the ECO's
-  sign-off. The item stands in
-  `signoff/pending` as `release-1.0`.
+  two nets at 1.19 and 1.08 ns. Run `flow-4` (record `runs/flow-4.rst`)
+  found why: the global router takes a few nets far round the channels
+  between the SRAMs (2,380 um of guides for a 379 um net), and repair,
+  which sizes by the Steiner tree of the pins, does not see it. The diodes
+  on these nets follow from their long met1 runs and add almost no load.
+  Buffers at the far point of such routes were tried and not taken into the
+  flow: new detours came with the last incremental routes, and the extra
+  repair they need cost 5 ns of setup at global route. So the slew of these
+  nets is still open. The ECO stages of `signoff-8` took about 2 h 15 min,
+  most of it in antenna rounds, and the run was stopped by hand before the
+  ECO's sign-off. Antenna repair on the ECO's global routes, as in the base,
+  stopped its detailed route with DRT-1231 (`flow-4`, trial E). The item
+  stands in `signoff/pending` as `release-1.0`.
 
 **Not met:** both revisions miss the own clock tree targets at ss, and `make
 targets` fails on them (3 of 35 targets for the base, 3 of 37 for the ECO
