@@ -83,7 +83,7 @@ $(eval $(call stamp,scan_chains,$(BUILD)/3_1_place_global.odb flow/scan_chains.t
 $(eval $(call stamp,check_place,$(BUILD)/3_2_scan_chains.odb flow/check_place.tcl $(COMMON) $(SHIFT_SDC)))
 $(eval $(call stamp,place,$(BUILD)/3_2_scan_chains.odb flow/place.tcl $(COMMON),$(THREADS)))
 $(eval $(call stamp,cts,$(BUILD)/3_place.odb flow/cts.tcl flow/clock_split.tcl flow/clock_balance.tcl flow/reports.tcl $(COMMON),$(THREADS)))
-$(eval $(call stamp,route_global,$(BUILD)/4_cts.odb flow/route_global.tcl flow/reports.tcl $(COMMON),$(THREADS) $(ANTENNA_GLOBAL_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_MIN_ROUTING_LAYER)))
+$(eval $(call stamp,route_global,$(BUILD)/4_cts.odb flow/route_global.tcl flow/detours.tcl flow/reports.tcl $(COMMON),$(THREADS) $(ANTENNA_GLOBAL_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_MIN_ROUTING_LAYER)))
 $(eval $(call stamp,route_detail,$(BUILD)/5_1_route_global.odb flow/route_detail.tcl $(COMMON),$(THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_MIN_ROUTING_LAYER)))
 $(eval $(call stamp,antennas,$(BUILD)/5_2_route_detail.odb flow/antennas.tcl $(COMMON),$(THREADS) $(ANTENNA_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_MIN_ROUTING_LAYER)))
 $(eval $(call stamp,eco_timing,$(BUILD)/5_3_antennas.odb flow/extract.tcl flow/eco_timing.tcl flow/antenna_fix.tcl flow/reports.tcl $(COMMON),$(THREADS) $(ANTENNA_ROUNDS) $(ANTENNA_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_MIN_ROUTING_LAYER) $(RCX_RULES_SLOW) $(RCX_RULES_FAST)))

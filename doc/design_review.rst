@@ -598,16 +598,17 @@ review itself. The trials that followed are runs ``flow-3`` and
        ``signoff-8`` (1.784 and 1.37 ns) and two in ``flow-3``, trial D
        (1.19 and 1.08 ns), each with a row of antenna diodes.
      - serious
-     - The global router took them far around their pins where the channel
-       mouths beside the SRAMs were full (2,380 um of guides for a 379 um
-       net, out to the core's left edge), and ``repair_design`` buffers by
-       the Steiner tree of the pins, so it saw a short net behind a buf_16.
+     - The global router took them far around their pins, out through the
+       channels between the SRAMs (2,380 um of guides for a 379 um net, out
+       to the core's left edge), and ``repair_design`` buffers by the
+       Steiner tree of the pins, so it saw a short net behind a buf_16.
        Nets with such a detour and a load over 0.7 ns now get a buffer at
-       the far point of their route in the global route stage, also after
-       its last incremental routes (``flow/detours.tcl``).
-     - open: ``flow-4``, trials F and F2. The buffers fixed the four
-       nets of trial D, but new detours came with the last incremental
-       routes, F left 2 pins over 1 ns after detailed routing, and F2's
-       extra rounds left none at global route but strung 31 buffers on a
-       path to -5.148 ns of setup. The detours themselves, at the channel
-       mouths and the core's edges, are the cause still to remove
+       the far point of their route in the global route stage, after the
+       antenna diodes and before the last repair (``flow/detours.tcl``).
+       The detours themselves are not yet removed.
+     - ``flow-4``, trial F: no pin over 1 ns in the final report on the
+       extracted parasitics (2 after detailed routing, which the timing ECO
+       repaired), setup at ss +0.420 ns, and sign-off's ``electrical``
+       alone passing 19 of 19. Open: a full run with every check.
+       Extra rounds at the end of the stage (trial F2) cost 5 ns of setup
+       and were not taken

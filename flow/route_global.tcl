@@ -52,8 +52,13 @@ check_antennas -report_file $::env(REPORT_DIR)/route_global_antennas.rpt
 # in place. Without this, nets that took a dozen diodes left the stage at up
 # to 3.8 ns of slew at ss, and two of them were still over 1 ns after the
 # timing ECO (run signoff-8).
+# Nets that the router took far around their pins get a buffer at the far
+# point first (flow/detours.tcl), at the slew that the margin aims at.
+source $::env(FLOW_DIR)/detours.tcl
 estimate_parasitics -global_routing
+set detours [detoured_slow_nets 0.7]
 global_route -start_incremental
+buffer_detours $detours sky130_fd_sc_hd__buf_16
 repair_design -slew_margin 30 -cap_margin 30 -max_wire_length 800
 repair_timing -setup -repair_tns 100 -setup_margin 0.1
 repair_timing -hold -hold_margin 0.08 -setup_margin 0.0

@@ -57,8 +57,8 @@ was left with a detour and a load over 0.7 ns. The half from the driver of
 after the insertion.
 
 Trials F and F2 put this step into the global route stage (the script is
-``runs/flow-4/detours.tcl``, and ``runs/flow-4/route_global.diff`` gives
-F2's change to ``flow/route_global.tcl``): after the antenna diodes, nets
+``flow/detours.tcl``; ``runs/flow-4/route_global.diff`` gives F2's extra
+rounds, which the flow does not have): after the antenna diodes, nets
 whose global route is over 2.5 times their half perimeter plus 300 um and
 over 800 um, with a load over 0.7 ns (the 1 ns limit less the 30% margin of
 the stage's repair), get a buf_16 at their farthest guide before slew,
@@ -94,19 +94,32 @@ it, as in trial D) and the antenna stage. On that routed database with its
 extracted parasitics, 2 pins were over 1 ns at ss
 (``eco_timing_before_electrical.txt``): ``detour_buffer29990/A`` at 1.22 ns,
 the driver's half of a net buffered at the core's right edge, and
-``place26416/X`` at 1.18 ns. The timing ECO strengthened no driver and
-changed 8 cells and 14 nets, and its one route left 8 nets over the antenna
-rule for a round of diodes. The trial was stopped in that round, before the
-final database, so its final slew and timing were not measured.
+``place26416/X`` at 1.18 ns. The timing ECO strengthened no driver, changed
+8 cells and 14 nets, and routed three more times for antennas (8, 1, then 0
+nets over the rule). The final report on the extracted parasitics
+(``final_electrical.txt``, ``final_timing.txt``) has no pin over the slew
+limit, setup at ss +0.420 ns (trial D +0.355 ns), hold +0.318 ns at ss and
++0.054 ns at ff (trial D +0.062 ns), 86,477 cells and 761,459 um2. Its only
+electrical miss is the fanout of 6 of ``dout1[14]`` of bank 0 against 4.
+Sign-off's ``electrical`` check alone (``signoff run --only electrical``,
+the project's limits, on trial F's final database) passed 19 of 19
+items in 395 s (``runs/flow-4/electrical_trial_F.txt``); that is no
+sign-off, since every other check was left out.
 
-So a buffer at the far point moves the slow wire rather than removing it:
-the half toward that point can itself go round, a net with loads near its
-driver sends them round the far point too, and the repair after it strings
-buffers along the long routes. What is left to remove is the detours
-themselves. They end at the core's left edge (x = 10 to 38 um) and right
-edge (x = 1,990 to 2,025 um), at the channels between banks 0 and 1 and
-between banks 4 and 5 (y = 1,540 to 1,600 um), at the top right corner of
-bank 5, and in the logic between the two columns of SRAMs (x = 1,000 to
+Trial F's form of the step (one check after the antenna diodes, before the
+last repair) is taken into the flow, as ``flow/detours.tcl`` and the lines
+in ``flow/route_global.tcl``, to be proved by the next full run with all
+checks. F2's extra
+rounds are not.
+
+Still, a buffer at the far point can move the slow wire rather than remove
+it: the half toward that point can itself go round (F2), a net with loads
+near its driver can send them round the far point too, and a repair after it
+can string buffers along the long routes (F2). What is left to remove is the
+detours themselves. They end at the core's left edge (x = 10 to 38 um) and
+right edge (x = 1,990 to 2,025 um), at the channels between banks 0 and 1
+and between banks 4 and 5 (y = 1,540 to 1,600 um), at the top right corner
+of bank 5, and in the logic between the two columns of SRAMs (x = 1,000 to
 1,275 um, y = 1,330 to 1,650 um); why the router finds the direct way full
 there (the channel mouths, the SRAMs' pin columns or the supply straps) was
 not read in the congestion map in this run.

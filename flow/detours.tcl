@@ -1,16 +1,14 @@
-# DETOURED NETS (trial script of run flow-4, not part of the flow)
-# Trials F and F2 sourced this file in flow/route_global.tcl, as
-# route_global.diff beside it shows for F2.
-#
-# Global routing takes a few nets far around their pins where a channel
-# mouth between the SRAMs is full: in trial D of run flow-3, the write data
-# net of bank 7 (net30065) went from the buffer at 755, 1386 um through the
-# channel between banks 0 and 1 to the core's left edge and back, 2,380 um of
-# guides (956 um of them on met1) for pins 379 um apart. repair_design sizes
-# and buffers by the Steiner tree of the pins, so it saw a short net behind a
-# buf_16 and left 1.03 ns at ss, which detailed routing made 1.19 ns. Such a
-# net gets a buffer at the far point of its route, so that each half drives
-# about half the wire.
+# DETOURED NETS
+# Global routing takes a few nets far around their pins, out through the
+# channels between the SRAMs: in trial D of run flow-3, the write data net
+# of bank 7 (net30065) went from the buffer at 755, 1386 um through the
+# channel between banks 0 and 1 to the core's left edge and back, 2,380 um
+# of guides for pins 379 um apart (956 um of it on met1 in the final
+# database). repair_design sizes and buffers by the Steiner tree of the
+# pins, so it saw a short net behind a buf_16 and left 1.03 ns at ss, which
+# detailed routing made 1.19 ns. Such a net gets a buffer at the far point
+# of its route, so that each half drives about half the wire (run flow-4,
+# trial F: no pin over 1 ns in the final report, against two in trial D).
 
 # Returns the signal nets whose global route runs far around their pins,
 # longer than 2.5 times the half perimeter of their pins plus 300 um and

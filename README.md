@@ -67,10 +67,13 @@ faster flow of the current commit has not yet given a passing sign-off.
   between the SRAMs (2,380 um of guides for a 379 um net), and repair,
   which sizes by the Steiner tree of the pins, does not see it. The diodes
   on these nets follow from their long met1 runs and add almost no load.
-  Buffers at the far point of such routes were tried and not taken into the
-  flow: new detours came with the last incremental routes, and the extra
-  repair they need cost 5 ns of setup at global route. So the slew of these
-  nets is still open. The ECO stages of `signoff-8` took about 2 h 15 min,
+  The global route stage now puts a buffer at the far point of such a route
+  (`flow/detours.tcl`). In its trial on trial D's clock tree database (run
+  `flow-4`, trial F) the final report on the extracted parasitics has no
+  pin over 1 ns and setup at ss +0.420 ns, and sign-off's `electrical`
+  check alone passed on it (19 of 19), but no full run or sign-off of this
+  flow has been made, so the slew of these nets stays open until one
+  passes. The ECO stages of `signoff-8` took about 2 h 15 min,
   most of it in antenna rounds, and the run was stopped by hand before the
   ECO's sign-off. Antenna repair on the ECO's global routes, as in the base,
   stopped its detailed route with DRT-1231 (`flow-4`, trial E). The item
