@@ -252,8 +252,8 @@ count of the kit's deck on the GDS.
      - 755,586
      - ``signoff-8.rst``
    * - ``flow-4``
-     - e6d3f1a (trials)
-     - trials on ``flow-3`` trial D's build: cause of the nets over 1 ns of slew (global route detours round the SRAM channels), buffers at the far point of a detour (F, F2), antenna repair on the ECO's global routes (E, stopped with DRT-1231)
+     - e6d3f1a (trials), 6a237c2
+     - trials on ``flow-3`` trial D's build: cause of the nets over 1 ns of slew (global route detours round the SRAM channels), buffers at the far point of a detour (F: no pin over 1 ns in the final report, setup +0.420 at ss, ``electrical`` alone passes; F2), antenna repair on the ECO's global routes (E, stopped with DRT-1231)
      - -5.148 (F2, global route)
      - -6.745
      - +0.072 (ff, global route)
