@@ -254,10 +254,10 @@ count of the kit's deck on the GDS.
    * - ``flow-4``
      - e6d3f1a (trials), 6a237c2
      - trials on ``flow-3`` trial D's build: cause of the nets over 1 ns of slew (global route detours round the SRAM channels), buffers at the far point of a detour (F: no pin over 1 ns in the final report, setup +0.420 at ss, ``electrical`` alone passes; F2), antenna repair on the ECO's global routes (E, stopped with DRT-1231)
-     - -5.148 (F2, global route)
-     - -6.745
-     - +0.072 (ff, global route)
+     - +0.420 (F, final report; F2 -5.148 at global route)
+     - 0.000
+     - +0.054 (ff, F, final report)
      - 0
      -
-     - 763,087 (F2, global route)
+     - 761,459 (F, final report)
      - ``flow-4.rst``
