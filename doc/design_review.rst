@@ -564,7 +564,9 @@ review itself. The trials that followed are runs ``flow-3`` and
        53 nets over the rule, and its rounds took most of 2 h 18 min.
        Repair on the ECO's global routes, as in the base, stopped its
        detailed route with DRT-1231 and 22,569 violations (``flow-4``,
-       trial E) and was dropped
+       trial E) and was dropped. Pin access, a third of each round, cannot
+       be skipped: ``detailed_route -no_pin_access`` on a changed database
+       aborted (``flow-5``)
    * - F4
      - The ECO revision's setup margin at ss is +0.041 ns against +0.386 ns
        for the base, and ``runs/eco-3/`` holds no path report.
@@ -605,7 +607,12 @@ review itself. The trials that followed are runs ``flow-3`` and
        Nets with such a detour and a load over 0.7 ns now get a buffer at
        the far point of their route in the global route stage, after the
        antenna diodes and before the last repair (``flow/detours.tcl``).
-       The detours themselves are not yet removed.
+       The detours themselves are not yet removed. They begin with the
+       first global route, whose pattern routes run straight over the lower
+       row of SRAMs (3,321 of 4,568 tracks of overflow after its second
+       round, ``flow-5``), and 177 nets end with such a detour; the
+       congested places are the central channel and the logic band, not
+       the channels between banks.
      - ``flow-4``, trial F: no pin over 1 ns in the final report on the
        extracted parasitics (2 after detailed routing, which the timing ECO
        repaired), setup at ss +0.420 ns, and sign-off's ``electrical``

@@ -261,3 +261,13 @@ count of the kit's deck on the GDS.
      -
      - 761,459 (F, final report)
      - ``flow-4.rst``
+   * - ``flow-5``
+     - 7cacbc7 (reads only)
+     - reads of ``flow-4`` trial F's databases: ``detailed_route -no_pin_access`` after a small change aborts (signal 6, twice); the first global route's overflow lies on pattern routes straight over the lower SRAM row (3,321 of 4,568 tracks at round 2), and 177 nets end with a detour
+     -
+     -
+     -
+     - 0 at the end (2 gcells after round 22)
+     -
+     -
+     - ``flow-5.rst``
