@@ -537,7 +537,9 @@ review itself. The trials that followed are runs ``flow-3`` and
      - ``flow-3`` and ``signoff-8``: 128 nets over the rule after the first
        detailed route, against 868, and 4 detailed routes instead of 13.
        The slew of the nets that kept a dozen diodes is the router's
-       detours, not the diodes (``flow-4``): see F7
+       detours, not the diodes (``flow-4``): see F7. ``signoff-9``: 4
+       detailed routes in the base again, and sign-off's ``antenna`` check
+       passes
    * - F2
      - The timing ECO reroutes a large part of the block: 307 cells
        changed, 952 nets routed again and seven detailed routes.
@@ -550,7 +552,8 @@ review itself. The trials that followed are runs ``flow-3`` and
        the rule.
      - ``flow-3``: 31 changes in the same repair on ``signoff-7``'s routed
        database; ``signoff-8``: 39 cells and 81 nets; trial D: 3 cells and
-       6 nets, with two nets still over 1 ns of slew (open)
+       6 nets, with two nets still over 1 ns of slew; ``signoff-9``: 8
+       cells and 14 nets, and no pin over the slew limit in sign-off
    * - F3
      - The functional ECO disturbs far more than its own logic: 735 diodes
        and 1,469 nets routed again in ``eco-3`` for 58 copied gates and
@@ -566,7 +569,12 @@ review itself. The trials that followed are runs ``flow-3`` and
        detailed route with DRT-1231 and 22,569 violations (``flow-4``,
        trial E) and was dropped. Pin access, a third of each round, cannot
        be skipped: ``detailed_route -no_pin_access`` on a changed database
-       aborted (``flow-5``)
+       aborted (``flow-5``). ``signoff-9``: 54, 18 and 5 nets, then one
+       buffer; 146 cells added, 37 moved, 360 nets routed again and 325
+       diodes (against 1,469 nets and 735 diodes in ``eco-3``), in 2 h
+       28 min with five detailed routes. One round from a fresh session
+       left 9 nets and a second 7 (trials V1 and V3), so no way was found
+       that needs fewer rounds
    * - F4
      - The ECO revision's setup margin at ss is +0.041 ns against +0.386 ns
        for the base, and ``runs/eco-3/`` holds no path report.
@@ -575,8 +583,10 @@ review itself. The trials that followed are runs ``flow-3`` and
        ECO's buffers before routing stay at a 0.1 ns margin, since the ECO
        has 4 of its 150 added cells to spare. The ECO's records are to hold
        the worst setup and hold paths of sign-off.
-     - open: ``signoff-8`` was stopped before the ECO's sign-off, so the
-       new margin is not measured
+     - open: ``signoff-8`` and ``signoff-9`` were stopped before the
+       ECO's sign-off, so the new margin is not measured. The records now
+       hold the worst setup and hold path of each mode and corner
+       (``scripts/worst_paths.sh``; the base's in ``signoff-9``)
    * - F5
      - Each revision needs a recorded sign-off run and a release run, one
        after the other.
@@ -585,7 +595,8 @@ review itself. The trials that followed are runs ``flow-3`` and
        compare figures with the record; write it in a run of your own"), so
        ``make signoff`` runs both of each revision side by side (``-j 5`` and
        ``-j 4``), the ECO's sessions on 6 threads, and the base build on 12.
-     - ``signoff-8``
+     - ``signoff-8``; ``signoff-9``: the base's two runs ended 70 and 79
+       minutes after its GDS, side by side with the ECO's first stage
    * - F6
      - The reset stage's closing note still said that its timing,
        equivalence, gate-level and scan shift simulation were not run, and
@@ -616,6 +627,11 @@ review itself. The trials that followed are runs ``flow-3`` and
      - ``flow-4``, trial F: no pin over 1 ns in the final report on the
        extracted parasitics (2 after detailed routing, which the timing ECO
        repaired), setup at ss +0.420 ns, and sign-off's ``electrical``
-       alone passing 19 of 19. Open: a full run with every check.
+       alone passing 19 of 19. ``signoff-9``: the same databases as trial
+       F, and the full sign-off passes ``electrical`` (19 of 19) and every
+       other check. Open: the detours themselves. Weakness: at tt and ff
+       the worst setup path is now bank 0's read into ``read_data[14]``
+       through twelve wire buffers of the repair at global route, +2.742
+       ns at tt against +3.074 ns for the worst path of ``signoff-6``.
        Extra rounds at the end of the stage (trial F2) cost 5 ns of setup
        and were not taken

@@ -271,3 +271,13 @@ count of the kit's deck on the GDS.
      -
      -
      - ``flow-5.rst``
+   * - ``signoff-9``
+     - 7cacbc7
+     - ``make signoff`` in a clean clone beside the locked limits: base to GDS in 2 h 17 min, SIGNOFF PASS ``scc`` (29 checks recorded, 30 with the release bars), own targets 4 of 35 missed; ECO stage 2 h 28 min (five detailed routes), stopped by hand in the ECO's repair stage, so no ECO sign-off and no release
+     - +0.415 (sign-off)
+     - 0.000
+     - +0.046 (ff, sign-off)
+     - 0
+     - 0
+     - 761,459
+     - ``signoff-9.rst``

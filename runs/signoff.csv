@@ -3,20 +3,20 @@ scc,bench_cycles_per_point,8
 scc,bench_latency_cycles,24
 scc,bench_traffic_end_ns,914903
 scc,bench_traffic_start_ns,615192
-scc,cell_area_um2,758131
+scc,cell_area_um2,761459
 scc,core_area_um2,6.12313e+06
 scc,core_height_over_width,1.49946
 scc,die_area_um2,6.22905e+06
 scc,excepted_endpoints,0
 scc,exceptions,2
-scc,hold_slack_ns,0.030869
+scc,hold_slack_ns,0.046023
 scc,period_ns,12.475
 scc,points_per_us,10.02
-scc,power_mw,203.172
-scc,setup_slack_ns,0.385974
+scc,power_mw,204.912
+scc,setup_slack_ns,0.415378
 scc,synth_cells,67413
 scc,timed_endpoints,26630
-scc,wire_length_um,4.42733e+06
+scc,wire_length_um,4.4975e+06
 scc_eco,bench_colliding_load_collisions,239
 scc_eco,bench_colliding_load_cycles_per_point,8.726
 scc_eco,bench_colliding_load_cycles_per_write,12

@@ -10,9 +10,9 @@ documents are in `doc/`: *Space-charge corrector specification*, *Interface
 of the space-charge corrector*, *Integration of the space-charge corrector*,
 *Verification* and *Design review*.
 
-![routed block](runs/signoff-6/layout.png)
+![routed block](runs/signoff-9/layout.png)
 
-The picture is the routed base revision of run `signoff-6`. The macros sit in
+The picture is the routed base revision of run `signoff-9`. The macros sit in
 the north, with their read edges in red and the pin cells in yellow. The logic
 band fills the south and the central channel between the macro columns, with
 cells in blue and registers in orange. The signal routing is drawn faintly.
@@ -20,71 +20,48 @@ Fill, taps and the power straps are left out.
 
 ## Status
 
-**No release has been made, and the block is not signed off in full.** The
-base revision reached SIGNOFF PASS from a clean checkout with the flow of
-commit 2b2240c, but both revisions miss the own clock tree targets (below),
-the ECO revision has not yet been signed off from a clean checkout, and the
-faster flow of the current commit has not yet given a passing sign-off.
+**No release has been made.** The base revision is signed off from a clean
+checkout of commit 7cacbc7, with its release bars. The ECO revision's last
+sign-off is older (run `eco-3`), and no single `make signoff` has yet
+signed off both revisions, because the ECO half does not fit in the working
+period after the base. Both revisions miss the own clock tree targets
+(below).
 
-- Base revision `scc`: one `make signoff`, in a clean clone of commit
-  2b2240c with an empty `build/`, built it from synthesis to GDS and signed
-  it off: SIGNOFF PASS with 28 checks (run `signoff-6`, record
-  `runs/signoff-6.rst`). `lock` did not apply there, since the clone did not
-  lie beside the locked limits; it passed apart on the same limits file. The
-  scan shift and four-state simulations pass.
-  `signoff run --release` was started on the same database and passed 27
-  checks with none failed, but it was stopped by hand during DRC, so it
-  gave no verdict (`runs/signoff-6/release.txt`).
-- ECO revision `scc_eco`: the same `make signoff` synthesised the ECO and
-  started `flow/eco.tcl` on `signoff-6`'s database, and it was stopped by
-  hand two minutes later. On this machine the base alone took 5 h 13 min to
-  GDS, against 2 h 18 min for the same stages in run `signoff-4` on an
-  earlier machine of the same kind, and the late passes of each detailed
-  route ran on one thread. At that pace the ECO half, which took 82 minutes
-  to its verdict on the earlier machine (run `eco-3`), would have ended about
-  8 h 30 min after the start. The ECO revision's last sign-off is therefore
-  run `eco-3`: SIGNOFF PASS with 30 checks, and `signoff run --release`
-  passing 31 (`runs/eco-3.rst`). It ran the same scripts on a base database
-  that make built from the same inputs (run `signoff-5`, whose picture and
-  figures `signoff-6` repeats exactly), but from a build folder that held
-  the stages of `signoff-4`, not from an empty one.
-- Release 1.0 and the `v1.0` tag wait for one `make signoff` from an empty
-  `build/` that signs off both revisions with their release bars. Runs
-  `signoff-6` and `signoff-7` (commit 737d644) showed that the flow of that
-  time took 5 h 06 min to the base's GDS on this machine and about 9 h 40 min
-  for the whole run (estimate), so the flow was changed at its causes (run
-  `flow-3`, *Design review*, F1 to F6): antennas are repaired on the global
-  routes, the timing ECO repairs on the extracted parasitics and routes once,
-  and the recorded and release sign-off runs of each revision go side by
-  side. Run `signoff-8` (commit bc4ceda, record `runs/signoff-8.rst`) built
-  the base to GDS in 2 h 02 min with 4 detailed routes instead of 13. Its
-  sign-off failed `electrical` on two nets over 1 ns of slew, which carry a
-  dozen antenna diodes each and were not repaired after the diodes. Commit
-  e6d3f1a repairs slew after the diodes. Its trial (run `flow-3`, trial D)
-  changed only 3 cells in the timing ECO, but its final report still shows
-  two nets at 1.19 and 1.08 ns. Run `flow-4` (record `runs/flow-4.rst`)
-  found why: the global router takes a few nets far round the channels
-  between the SRAMs (2,380 um of guides for a 379 um net), and repair,
-  which sizes by the Steiner tree of the pins, does not see it. The diodes
-  on these nets follow from their long met1 runs and add almost no load.
-  The global route stage now puts a buffer at the far point of such a route
-  (`flow/detours.tcl`). In its trial on trial D's clock tree database (run
-  `flow-4`, trial F) the final report on the extracted parasitics has no
-  pin over 1 ns and setup at ss +0.420 ns, and sign-off's `electrical`
-  check alone passed on it (19 of 19), but no full run or sign-off of this
-  flow has been made, so the slew of these nets stays open until one
-  passes. The ECO stages of `signoff-8` took about 2 h 15 min,
-  most of it in antenna rounds, and the run was stopped by hand before the
-  ECO's sign-off. Antenna repair on the ECO's global routes, as in the base,
-  stopped its detailed route with DRT-1231 (`flow-4`, trial E). The item
-  stands in `signoff/pending` as `release-1.0`.
+- Base revision `scc`: run `signoff-9` (record `runs/signoff-9.rst`) is
+  `make signoff` in a clean clone of commit 7cacbc7 beside the locked
+  limits, with an empty `build/`. It built the base from synthesis to GDS in
+  2 h 17 min with four detailed routes, and signed it off: SIGNOFF PASS
+  with 29 checks in the recorded run (`lock` among them) and SIGNOFF PASS
+  with 30 checks in `signoff run --release`, which applies the release bars
+  and compares its figures with `runs/signoff.csv`. The scan shift and
+  four-state simulations pass, and its hand-off views were built. The slew
+  of the nets that the global router takes far round the SRAM channels,
+  which failed `electrical` in run `signoff-8`, is repaired by a buffer at
+  the far point of such a route (`flow/detours.tcl`, run `flow-4`).
+- ECO revision `scc_eco`: in `signoff-9` the ECO stage ran beside the base's
+  sign-off and was in its repair stage after routing when the run was
+  stopped by hand, 5 h 22 min after its start (see the record), so it has no new database or sign-off. Its last
+  sign-off is run `eco-3`: SIGNOFF PASS with 30 checks, and `signoff run
+  --release` passing 31 (`runs/eco-3.rst`), on commit 104e10f and the base
+  database of run `signoff-5`, from a build folder that held earlier stages,
+  not from an empty one.
+- Release 1.0 and the `v1.0` tag wait for one `make signoff` that signs off
+  both revisions with their release bars. At the pace of this machine the
+  whole run takes about 7 h (estimate from `signoff-9`) against a
+  budget of 4 h 30 min. The ECO stage is what limits it: its route and up to
+  five antenna rounds, each a detailed route over the whole block, most of
+  them for the nets of its own repair buffers, then its sign-off runs of
+  about 75 minutes (*Design review*, F3; runs `flow-5` and `signoff-9`). The
+  item stands in `signoff/pending` as `release-1.0`.
 
-**Not met:** both revisions miss the own clock tree targets at ss, and `make
-targets` fails on them (3 of 35 targets for the base, 3 of 37 for the ECO
-revision). Three attempts have missed them. They stand in `signoff/pending`
-and under *Closed and open*. They are the project's own targets, derived in
-the specification (*Clock trees*). No sign-off check fails on them, and setup
-and hold pass at every corner with these trees.
+**Not met:** both revisions miss the own clock tree targets at ss (the
+base also at ff), and `make
+targets` fails on them (4 of 35 targets for the base in `signoff-9`, 3 of 37
+for the ECO revision in `eco-3`). Three attempts have missed them. They
+stand in `signoff/pending` and under *Closed and open*. They are the
+project's own targets, derived in the specification (*Clock trees*). No
+sign-off check fails on them, and setup and hold pass at every corner with
+these trees.
 
 The RTL was frozen at commit 3655a22 with the outline (die 2041.155 um by
 3051.730 um, 6.229 mm2, core 2020.78 um by 3030.08 um). It has changed once
@@ -94,32 +71,33 @@ change. The ECO revision is a patch of that RTL (below).
 
 ### Targets against measured results
 
-The base figures come from run `signoff-6`, one `make signoff` from an
-empty `build/` in a clean clone of commit 2b2240c (record
-`runs/signoff-6.rst`). The ECO figures come from run `eco-3`, on commit
+The base figures come from run `signoff-9`, one `make signoff` from an
+empty `build/` in a clean clone of commit 7cacbc7 (record
+`runs/signoff-9.rst`). The ECO figures come from run `eco-3`, on commit
 104e10f and the base database of run `signoff-5` (record `runs/eco-3.rst`).
-The figures are in `runs/signoff.csv`.
+The figures are in `runs/signoff.csv` (the base's rows from `signoff-9`, the
+ECO's from `eco-3`).
 
-| Target | Specification | Base, `signoff-6` | ECO, `eco-3` |
+| Target | Specification | Base, `signoff-9` | ECO, `eco-3` |
 |---|---|---|---|
 | Throughput | 8 cycles a point, 10.02 M points/s | 8 cycles, 10.02 M points/s | 8 cycles without grid writes; 8.726 in a load whose every write meets a read |
 | Latency | at most 24 cycles | 24 cycles | 24 cycles |
-| Setup, func | 12.475 ns at ss_100C_1v60, 5% OCV, 0.37 ns uncertainty | +0.386 / +3.074 / +4.097 ns at ss / tt / ff | +0.041 / +3.101 / +4.111 ns |
-| Setup, shift | 50 ns | +15.162 ns at ss | +15.164 ns at ss |
-| Hold, both modes | met at ss, tt and ff | +0.336 / +0.091 / +0.031 ns | +0.346 / +0.082 / +0.025 ns |
+| Setup, func | 12.475 ns at ss_100C_1v60, 5% OCV, 0.37 ns uncertainty | +0.415 / +2.742 / +3.656 ns at ss / tt / ff | +0.041 / +3.101 / +4.111 ns |
+| Setup, shift | 50 ns | +19.221 ns at ss | +15.164 ns at ss |
+| Hold, both modes | met at ss, tt and ff | +0.342 / +0.100 / +0.046 ns | +0.346 / +0.082 / +0.025 ns |
 | Slew, capacitance, fanout | 1 ns; Liberty's limits | met (19 of 19 items) | met (19 of 19 items) |
-| Clock slew | 150 ps at tt | 120.71 ps, none over | 122.3 ps, none over |
+| Clock slew | 150 ps at tt | 121.58 ps, none over | 122.3 ps, none over |
 | Antennas | none | none | none |
-| Clock tree (own target) | insertion 5.5 / 2.2 ns, spread 0.7 / 0.3 ns at ss / ff | 4.639 to 5.528 ns, 0.889 ns at ss (**missed**); 1.709 to 2.005 ns, 0.296 ns at ff | 4.670 to 5.550 ns, 0.880 ns at ss (**missed**) |
-| Port-register skew (own target) | 0.37 ns | 0.061 to 0.396 ns; `pt_*` at ss over (**missed**) | `pt_*` 0.392 ns at ss (**missed**) |
+| Clock tree (own target) | insertion 5.5 / 2.2 ns, spread 0.7 / 0.3 ns at ss / ff | 4.617 to 5.569 ns, 0.951 ns at ss (**missed**); 0.338 ns at ff (**missed**) | 4.670 to 5.550 ns, 0.880 ns at ss (**missed**) |
+| Port-register skew (own target) | 0.37 ns | `pt_*` 0.435 ns at ss (**missed**) | `pt_*` 0.392 ns at ss (**missed**) |
 | ECO disturbance | at most 150 cells added, 300 moved | | 146 added, 61 moved, 6 removed (goals met) |
-| Size | about 38,000 cells (estimate; locked 76,000) | 67,413 cells at synthesis, 88,292 placed | 67,467 cells at synthesis, 89,167 placed |
+| Size | about 38,000 cells (estimate; locked 76,000) | 67,413 cells at synthesis, 86,477 in the final database | 67,467 cells at synthesis, 89,167 placed |
 | Floorplan | 46%, 1.5:1, taller than wide | 46.0% at the floorplan, core 2020.78 x 3030.08 um, die 6.229 mm2 | same outline (frozen) |
-| IR drop | 3% per rail | 0.06% (1.1 mV) | 0.06% (1.1 mV) |
-| Power | no limit | 203.2 mW on the workload, 99.7 mW of it SRAMs | 204.2 mW |
+| IR drop | 3% per rail | 0.062% (1.11 mV) | 0.06% (1.1 mV) |
+| Power | no limit | 204.9 mW on the workload, 99.7 mW of it SRAMs | 204.2 mW |
 | DRC, LVS | clean | 0, clean | 0, clean |
 | Coverage, mutants | 90% lines and branches; 85% and 70% | 100%, 100%; 100% and 100% | 100%, 100%; 100% and 95% |
-| Own checks | scan shift, four-state, targets | pass (6,204 flops), pass, 3 of 35 targets missed | pass (6,207 flops), pass, 3 of 37 targets missed |
+| Own checks | scan shift, four-state, targets | pass (6,204 flops), pass, 4 of 35 targets missed | pass (6,207 flops), pass, 3 of 37 targets missed |
 
 ## Closed and open
 
@@ -140,14 +118,15 @@ Closed:
   buffer fallback and diodes under long wires; a timing ECO on the routed
   block that repairs on the extracted parasitics and routes once; fill and
   GDS.
-- Base revision: SIGNOFF PASS in run `signoff-6`, 28 checks (and `lock` apart). Setup and hold
-  pass in both modes at every corner. Slew, capacitance and fanout pass, and
-  so do clock slew, antennas, DRC, LVS, IR drop and power.
+- Base revision: SIGNOFF PASS in run `signoff-9`, 29 checks with `lock`, and
+  SIGNOFF PASS with the release bars, 30 checks. Setup and hold pass in
+  both modes at every corner. Slew, capacitance and fanout pass, and so do
+  clock slew, antennas, DRC, LVS, IR drop and power.
 - ECO revision: SIGNOFF PASS in run `eco-3`, 30 checks, with 146 cells
   added and 61 moved, and `signoff run --release` passing 31 checks.
 - Hand-off views of both revisions, built by `make views` and `make
-  eco_views` in the build of runs `signoff-5` and `eco-3`. Run `signoff-6`
-  built the base revision's views again (GDS, LEF, Liberty at three corners,
+  eco_views` in the build of runs `signoff-5` and `eco-3`. Runs `signoff-6`
+  and `signoff-9` built the base revision's views again (GDS, LEF, Liberty at three corners,
   netlists, SPEF at three corners, SDC of both modes).
 - The own checks: scan shift simulation through every chain and the
   four-state reset simulation pass on both revisions (*Verification*, *Own
@@ -161,23 +140,31 @@ Closed:
 
 Open:
 
-- The `clk` tree misses the specification's targets at ss (*Clock trees*).
-  Insertion runs from 4.639 to 5.528 ns against at most 5.5 ns, and the
-  spread is 0.889 ns against 0.7 ns. Both are met at ff. The `pt_*` port
-  registers are 0.396 ns apart against the project's 0.37 ns (run
-  `signoff-6`, `make targets`, 3 of 35 targets missed; the ECO revision of
-  run `eco-3` reads 4.670 to 5.550 ns, 0.880 ns and 0.392 ns). Three
-  attempts have missed these targets: the stock balance (`signoff-2`); gate
-  copies per tile, clock nets on met3 and met4 and a lower balance target
-  (`signoff-3`); and clock nets split by estimated slew (`signoff-4`,
-  `signoff-5` and `signoff-6`). The balance acts on placement estimates, and
-  the spread grows from 0.715 ns at the tree stage to 0.889 ns after
-  routing. No stage balances the routed tree. Both rows stand in
-  `signoff/pending`. Setup and hold pass at every corner with these trees.
+- The `clk` tree misses the specification's targets (*Clock trees*).
+  Insertion at ss runs from 4.617 to 5.569 ns against at most 5.5 ns, the
+  spread is 0.951 ns at ss against 0.7 ns and 0.338 ns at ff against 0.3
+  ns, and the `pt_*` port registers are 0.435 ns apart against the
+  project's 0.37 ns (run `signoff-9`, `make targets`, 4 of 35 targets
+  missed; the ECO revision of run `eco-3` reads 4.670 to 5.550 ns, 0.880 ns
+  and 0.392 ns). Three attempts have missed these targets: the stock
+  balance (`signoff-2`); gate copies per tile, clock nets on met3 and met4
+  and a lower balance target (`signoff-3`); and clock nets split by
+  estimated slew (`signoff-4` to `signoff-6`). The balance acts on
+  placement estimates, and the spread grows after routing. No stage
+  balances the routed tree. Both rows stand in `signoff/pending`. Setup and
+  hold pass at every corner with these trees.
 - Release 1.0: no `make signoff` from an empty `build/` has completed both
-  revisions in one run (see *Status*; run `signoff-7` was stopped after the
-  base's GDS). The ECO revision's sign-off from such a run is open, and so
-  is `make release` (`signoff/pending`, `release-1.0`).
+  revisions in one run. Run `signoff-9` signed off the base and was stopped
+  in the ECO's repair stage (see *Status*). The whole run is estimated at
+  about 7 h against a budget of 4 h 30 min, and the ECO's antenna
+  rounds and sign-off are what limit it (`signoff/pending`, `release-1.0`;
+  *Design review*, F3).
+- The ECO revision's setup margin (+0.041 ns at ss in `eco-3`) is not yet
+  measured with the flow's newer repair aim (*Design review*, F4).
+- The global router's detours round the SRAMs are repaired by buffers, not
+  removed (*Design review*, F7, run `flow-5`). At tt and ff the base's worst
+  setup path is bank 0's read into `read_data[14]` through twelve wire
+  buffers (+2.742 ns at tt, run `signoff-9`).
 
 ## ECO revision
 
@@ -263,12 +250,13 @@ which run beside the base's sign-off. Runs repeat exactly at a fixed count.
 Stages record it, so use one count throughout. The sign-off runs take `-j
 SIGNOFF_JOBS` (5) for the recorded runs and `-j RELEASE_JOBS` (4) for the
 release runs, so that the two runs of the base and the ECO's sessions fill
-the 15 cores. On the machine of runs `signoff-6` to `signoff-8`, the base
-took 2 h 02 min from synthesis to GDS in run `signoff-8`
-(`runs/signoff-8/stages.txt`), against 5 h 06 min with the flow of
-`signoff-7`. The sign-off runs take about 70 minutes each, nearly all of it
-DRC. The ECO's first stage ran for 2 h 18 min in `signoff-8`, most of it
-in antenna rounds, which are still the largest cost of the ECO.
+the 15 cores. On the machine of runs `signoff-6` to `signoff-9`, the base
+took 2 h 17 min from synthesis to GDS in run `signoff-9`
+(`runs/signoff-9/stages.txt`), against 5 h 06 min with the flow of
+`signoff-7`. The base's two sign-off runs then took 70 and 79 minutes,
+most of it DRC. The ECO's first stage ran for 2 h 28 min in `signoff-9`,
+beside them, most of it in five detailed routes for its antenna rounds,
+which are the largest cost of the ECO.
 
 ## Layout of the repository
 
