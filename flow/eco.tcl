@@ -721,24 +721,40 @@ foreach name [dict keys $touched] {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/eco_congestion.rpt
+# The rerouted nets take their diodes on the global routes, so that the
+# detailed route carries them: in trial G2 of run flow-6 the route then left
+# 10 nets over the antenna ratio, against 54 without (trial of run
+# signoff-9), each of which had cost a round of one whole-block detailed
+# route.
+source $::env(FLOW_DIR)/antenna_unrouted.tcl
+antenna_repair_unrouted 3 $::env(ANTENNA_GLOBAL_MARGIN) eco
 detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -verbose 1
 global_connect
 puts [format "eco: routed after %.1f minutes" [expr {([clock seconds] - $started) / 60.0}]]
 
 # ANTENNAS
-# Every cell stays locked while repair places its diodes.
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+# The few nets left over the ratio get diodes beside their gates, with every
+# cell locked, and the repair stage's detailed route joins them
+# (flow/eco_repair.tcl), as the base's antenna stage leaves its diodes to the
+# timing ECO's route. A round of their own here would be one more detailed
+# route over the whole block, its pin access alone 7 to 9 minutes (run
+# signoff-9). The repair stage's rounds take what is left.
+set antennas [check_antennas -report_file $::env(REPORT_DIR)/eco_antennas.rpt]
+puts "eco: $antennas nets over the antenna ratio after routing"
+if {$antennas > 0} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
-}
-source $::env(FLOW_DIR)/antenna_fix.tcl
-set antennas [antenna_repair $::env(ANTENNA_ROUNDS) $::env(REPORT_DIR)/eco_antennas.rpt \
-    $::env(REPORT_DIR)/eco_drc.rpt eco]
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
+    set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    global_connect
 }
 
 # FILL

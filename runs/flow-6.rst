@@ -1,0 +1,94 @@
+Flow run flow-6
+===============
+
+Run ``flow-6`` asks why the functional ECO's first stage (``flow/eco.tcl``)
+needs five whole-block detailed routes, and tries a cure (design review row
+F3). Its trials start from the base database of run ``signoff-9`` (commit
+7cacbc7, base ``6_final.odb``), in scratch folders beside that run's ECO
+sign-off. Trials G and G2 ran on 8 threads; trial 20 is ``make eco_signoff
+ECO_THREADS=8`` in a clone of commit ad6c67b with the changes below, on a
+copy of ``signoff-9``'s base build. The machine was shared with another run
+throughout, so the times are a guide. The scripts are under
+``runs/flow-6/``.
+
+Where the time went in run signoff-9
+------------------------------------
+
+``flow/eco.tcl`` of ``signoff-9`` took 144.1 min on 6 threads. Its route was
+done after 20.1 min; the rest were antenna rounds (its log):
+
+- After the route, 54 nets were over the antenna ratio. Round 1 put 204
+  diodes in, and its detailed route took 17 min 12 s, of which 7 min 27 s
+  were pin access and 7 min 01 s one guide-tile iteration on one thread.
+- Round 2 (18 nets, 93 diodes) took 54 min 37 s: its fifth guide-tile
+  iteration ran 45 min 37 s on one thread, from 85 violations to 1.
+- Round 3 (5 nets, 28 diodes), the buffer fallback (1 net) and a last round
+  (0 nets) took a route each.
+
+Each round is one more detailed route over the whole block, with its pin
+access, and a late iteration can stall on one area. The cure is to need no
+round: the nets that the ECO routes again take their diodes before their
+first detailed route, as the base's nets do on their global routes
+(``flow/route_global.tcl``).
+
+Trial G: diodes on the global routes of a routed database
+---------------------------------------------------------
+
+``runs/flow-6/eco_route.diff`` cuts a copy of ``flow/eco.tcl`` after its
+first detailed route and writes the database (this script gave the 54
+nets above when run alone, in the ECO trials of run ``signoff-9``).
+``runs/flow-6/trial_G.diff`` adds, between ``global_route
+-end_incremental`` and ``detailed_route``: every cell locked,
+``repair_antennas -iterations 3`` at the global margin of 20%.
+
+- Repair found 117 nets over the ratio and put 328, 124 and 64 diodes in
+  (516 in 69 to 82 s). It warned that with detailed routes in the database
+  it should run one iteration (``GRT-0121``).
+- The detailed route then started from 22,197 violations, against 3,664
+  without the trial's change: 9,021 shorts and 988 off-grid shapes on met1
+  among them. Repair builds wires from the global routes of the nets that
+  have none and leaves them in the database, where the router takes them for
+  routing. The trial was stopped.
+
+Trial G2: the built wires taken out
+-----------------------------------
+
+``runs/flow-6/trial_G2.diff``: as G, and after repair the wires of the 363
+nets that had none before are destroyed again (287 had been built). It
+counts where the new diodes went: 450 on those nets, and 66 on 53 routed
+nets of the base, clock leaves among them, which the global margin caught.
+
+- The detailed route started from 4,926 violations and ended at 0; the
+  stage was routed after 17.0 min (14.0 min without the diodes).
+- After the route, 10 nets were over the antenna ratio
+  (``runs/flow-6/g2_after_route_antennas.txt``), against 54.
+
+The flow change
+---------------
+
+``flow/antenna_unrouted.tcl`` holds the step of trial G2 as a procedure,
+and keeps the diodes only on the nets that had no wire: a diode on a
+routed net makes that net route again. ``flow/eco.tcl`` calls it after
+``global_route -end_incremental``. After its detailed route, the nets still
+over the ratio get diodes beside their gates (one ``repair_antennas``
+iteration, every cell locked), and the repair stage's detailed route joins
+them, as the base's antenna stage leaves its diodes to the timing ECO's
+route; the stage runs no antenna round of its own.
+
+Trial 20: the ECO stage with the change
+---------------------------------------
+
+``make eco_signoff ECO_THREADS=8`` in a clone of ad6c67b with the change.
+
+- ``flow/eco.tcl`` took 18.4 min, against 144.1 min in ``signoff-9`` (on 6
+  threads there). 363 unrouted nets, 450 diodes on their global routes, 66
+  on routed nets taken out; the route left 16 nets over the ratio
+  (``runs/flow-6/trial20_after_route_antennas.txt``), which took 49 diodes
+  for the repair stage's route. Cells added 145, moved 37, nets routed again
+  360, removed 6, diodes 499 (``signoff-9``: 146, 37, 360, 6 and 325).
+- The same step in ``flow/eco_repair.tcl``, on its 43 rerouted nets, crashed
+  OpenROAD (signal 11 in ``grt::RepairAntennas::setDiodeLoc``, in
+  ``odb::dbInst::getBBox``) after it had found 24 nets over the ratio; the
+  49 unrouted diodes of the ECO stage were in the database. The cause was
+  not read. The repair stage therefore keeps its own rounds, and the trial
+  went on with it unchanged.
