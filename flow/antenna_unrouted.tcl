@@ -10,6 +10,14 @@
 # nets of the base, clock leaves among them, at the margin of the global
 # routes. Every cell is locked while the diodes are placed. Returns the
 # diodes kept.
+#
+# repair_antennas names a new diode ANTENNA_<count of diodes + 1>, and
+# OpenROAD crashed (signal 11 in RepairAntennas::setDiodeLoc) when that name
+# was taken: in trial 20 of run flow-6, 66 diodes taken out left 6,372
+# diodes named up to ANTENNA_6438. The new diodes with a number above the
+# count therefore take the free numbers below it, so that the names run
+# from 1 to the count again. Diodes that were there before keep their
+# names.
 proc antenna_repair_unrouted {iterations margin log_prefix} {
     set block [ord::get_db_block]
     set unwired {}
@@ -46,6 +54,7 @@ proc antenna_repair_unrouted {iterations margin log_prefix} {
             incr dropped
         }
     }
+    antenna_names_dense $diodes_before
     set destroyed 0
     foreach net $unwired {
         set wire [$net getWire]
@@ -57,4 +66,36 @@ proc antenna_repair_unrouted {iterations margin log_prefix} {
     puts "$log_prefix: [llength $unwired] unrouted nets, $kept diodes on their global routes,\
         $dropped on routed nets taken out, $destroyed temporary wires destroyed"
     return $kept
+}
+
+proc antenna_names_dense {diodes_before} {
+    set block [ord::get_db_block]
+    set count 0
+    set taken [dict create]
+    set high {}
+    foreach inst [$block getInsts] {
+        if {![string match *__diode_* [[$inst getMaster] getName]]} continue
+        incr count
+        if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> number]} {
+            dict set taken $number 1
+            if {![dict exists $diodes_before [$inst getName]]} { lappend high [list $number $inst] }
+        }
+    }
+    set free {}
+    for {set number 1} {$number <= $count} {incr number} {
+        if {![dict exists $taken $number]} { lappend free $number }
+    }
+    set renamed 0
+    foreach entry [lsort -integer -index 0 $high] {
+        lassign $entry number inst
+        if {$number <= $count} continue
+        if {![llength $free]} { error "diode [$inst getName]: no free number up to $count" }
+        set free [lassign $free slot]
+        $inst rename ANTENNA_$slot
+        incr renamed
+    }
+    if {[llength $free]} {
+        error "diode names: [llength $free] numbers up to $count are free and no new diode is left to take them"
+    }
+    return $renamed
 }

@@ -88,7 +88,47 @@ Trial 20: the ECO stage with the change
   360, removed 6, diodes 499 (``signoff-9``: 146, 37, 360, 6 and 325).
 - The same step in ``flow/eco_repair.tcl``, on its 43 rerouted nets, crashed
   OpenROAD (signal 11 in ``grt::RepairAntennas::setDiodeLoc``, in
-  ``odb::dbInst::getBBox``) after it had found 24 nets over the ratio; the
-  49 unrouted diodes of the ECO stage were in the database. The cause was
-  not read. The repair stage therefore keeps its own rounds, and the trial
-  went on with it unchanged.
+  ``odb::dbInst::getBBox``) after it had found 24 nets over the ratio. With
+  that step taken out of the repair stage again, its first antenna round
+  (3 nets) crashed the same way.
+
+Why repair crashed
+------------------
+
+Loaded alone, the ECO stage's database crashed ``repair_antennas`` again,
+and trial G2's database, from which no diode had been taken, did not
+(sessions T1 and T2, ``runs/flow-6/repair_probe.tcl``; the names were counted by ``runs/flow-6/diode_names.tcl``). The base has 5,873 diodes,
+``ANTENNA_1`` to ``ANTENNA_5873``. The ECO stage's database had 6,372, named
+up to ``ANTENNA_6438``: the 66 diodes taken out of routed nets left gaps.
+``repair_antennas`` names a new diode after the count of diodes, so its first
+new name, ``ANTENNA_6373``, was taken, and the crash follows. The flow's
+procedure now gives the new diodes above the count the free numbers below
+it, so that the names run from 1 to the count again
+(``antenna_names_dense`` in ``flow/antenna_unrouted.tcl``); diodes that were
+there before keep their names. On the crashing database, the renaming took
+66 names, and ``repair_antennas`` then placed its diodes without a crash
+(session T5, ``runs/flow-6/rename_probe.tcl``; it stopped at legalisation, since that session had not run
+``detailed_placement`` first, which the flow's stages do).
+
+Trial 21: the compare beside each bank
+--------------------------------------
+
+Run ``eco-4`` shows the ECO's stall loop missing setup at ss by 0.907 ns,
+through the address bits of the banks that cross the macro field to the
+copied multiplexers in the middle. Trial 21 wrote the compare in the ECO
+patch as one compare a bank (``bank_hit[bank] = pin_read[bank] &
+(pin_addr[bank] == write_addr)``) and the select of the one-bit results by
+``write_bank``, the same function (the ECO bench passed, 15 of 15, in a
+``signoff run --only bench``). ``make eco_signoff ECO_THREADS=6`` in a clone
+of a1c751a with that patch:
+
+- Synthesis gave 130 gates to copy, against 58. The ECO stage places the
+  new gates at the mean of what they connect to, which put the compares in
+  a cluster between the changed registers, not beside the banks: the old
+  nets joined them 645 um away at the median (593 um before).
+- Repair put 172 buffers on 157 nets, and setup at the placement estimate
+  was -1.10 ns after repair (-0.66 ns before the change). With 130 copied
+  gates and 172 buffers the ECO is far over its limit of 150 added cells.
+
+The trial was stopped in its first detailed route and the patch left as it
+was.
