@@ -583,10 +583,20 @@ review itself. The trials that followed are runs ``flow-3`` and
        ECO's buffers before routing stay at a 0.1 ns margin, since the ECO
        has 4 of its 150 added cells to spare. The ECO's records are to hold
        the worst setup and hold paths of sign-off.
-     - open: ``signoff-8`` and ``signoff-9`` were stopped before the
-       ECO's sign-off, so the new margin is not measured. The records now
-       hold the worst setup and hold path of each mode and corner
-       (``scripts/worst_paths.sh``; the base's in ``signoff-9``)
+     - open, and now a failure: run ``eco-4`` finished the ECO of
+       ``signoff-9`` and signed it off, SIGNOFF FAIL on setup at ss, -0.907 ns
+       on the stall loop (29 checks passed; tt +2.732 ns, ff +3.650 ns). The
+       worst path is the ECO's own logic fed through the base: 1.5 to 2.8 ns
+       of stall fan-out to the replay multiplexers, a detour of 2.4 ns between
+       bank 5's multiplexer and its inverter 8 um away, copied mux4_2 gates of
+       1.5 to 2.0 ns into long wires, and 1.1 ns of ``stall_next`` up to the
+       register. Sizing does not close it (mux4_4 is slower into these loads),
+       and a compare beside each bank is over the limit of 150 added cells
+       (``flow-6``, trial 21). Next: make the base keep the loop short (the
+       stall fan-out and the replay multiplexers' outputs are not critical in
+       the base, so its flow lets them detour), and take the detoured copy out
+       of the ECO's reach. Paths: ``runs/eco-4/paths_scc_eco/``; the row
+       stands in ``signoff/pending``
    * - F5
      - Each revision needs a recorded sign-off run and a release run, one
        after the other.

@@ -682,8 +682,12 @@ driver is nearest.
   the new ones and the old ones that gained or lost a load held dont_touch,
   and without a wire length limit, so that the buffers stay within the limit
   of 150 added cells. Base buffers are never removed.
-- Only the changed nets are routed again. Antennas are repaired in rounds as
-  in the base flow (*Antenna repair*), with every cell locked.
+- Only the changed nets are routed again. They take diodes on their global
+  routes before their detailed route, with every cell locked, as the base's
+  nets do (*Antenna repair*); diodes that this puts on routed nets are taken
+  out again, since each would route its net again. The nets still over the
+  rule after the route get diodes beside their gates, and the repair
+  stage's detailed route joins them.
 - The routed ECO is then extracted, one corner a session, and its drivers
   are resized on those parasitics (``flow/eco_repair.tcl``). The antenna
   rounds put hundreds of diodes on the long new loads, and in run eco-1 the
