@@ -281,3 +281,23 @@ count of the kit's deck on the GDS.
      - 0
      - 761,459
      - ``signoff-9.rst``
+   * - ``eco-4``
+     - 7cacbc7
+     - ``make eco_signoff`` in the clone of ``signoff-9`` on its build: the ECO's repair stage (37.2 min, two detailed routes), GDS and sign-off; SIGNOFF FAIL ``scc_eco``, 29 checks passed, setup at ss missed on the stall loop
+     - -0.907 (sign-off, ss)
+     - -1.763
+     - +0.039 (ff, sign-off)
+     -
+     - 0
+     - 765,837
+     - ``eco-4.rst``
+   * - ``flow-6``
+     - ad6c67b, a1c751a, 1e1e3b5
+     - ECO trials on ``signoff-9``'s base: diodes on the global routes of the ECO's rerouted nets (trials G, G2), the ECO stage in 18.1 min instead of 144.1 (trial 20), the diode-name crash and its fix, a compare beside each bank (trial 21, stopped: over the limit of added cells)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``flow-6.rst``

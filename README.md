@@ -21,11 +21,11 @@ Fill, taps and the power straps are left out.
 ## Status
 
 **No release has been made.** The base revision is signed off from a clean
-checkout of commit 7cacbc7, with its release bars. The ECO revision's last
-sign-off is older (run `eco-3`), and no single `make signoff` has yet
-signed off both revisions, because the ECO half does not fit in the working
-period after the base. Both revisions miss the own clock tree targets
-(below).
+checkout of commit 7cacbc7, with its release bars. The ECO revision built on
+that base fails sign-off on setup at ss (run `eco-4`, -0.907 ns on its
+stall loop); its last SIGNOFF PASS is run `eco-3`, on an older base. No
+single `make signoff` has yet signed off both revisions. Both revisions miss
+the own clock tree targets (below).
 
 - Base revision `scc`: run `signoff-9` (record `runs/signoff-9.rst`) is
   `make signoff` in a clean clone of commit 7cacbc7 beside the locked
@@ -38,21 +38,33 @@ period after the base. Both revisions miss the own clock tree targets
   of the nets that the global router takes far round the SRAM channels,
   which failed `electrical` in run `signoff-8`, is repaired by a buffer at
   the far point of such a route (`flow/detours.tcl`, run `flow-4`).
-- ECO revision `scc_eco`: in `signoff-9` the ECO stage ran beside the base's
-  sign-off and was in its repair stage after routing when the run was
-  stopped by hand, 5 h 22 min after its start (see the record), so it has no new database or sign-off. Its last
-  sign-off is run `eco-3`: SIGNOFF PASS with 30 checks, and `signoff run
-  --release` passing 31 (`runs/eco-3.rst`), on commit 104e10f and the base
-  database of run `signoff-5`, from a build folder that held earlier stages,
-  not from an empty one.
+- ECO revision `scc_eco`: run `eco-4` (record `runs/eco-4.rst`) finished
+  the ECO that `signoff-9` had left in its repair stage, on that run's base
+  and commit, and signed it off: SIGNOFF FAIL, 29 checks passed (`lock`
+  among them), `slack` failed. Setup at ss misses by 0.907 ns on the ECO's
+  stall loop: from the stall register through its fan-out to the replay
+  multiplexers of the banks, back across the macro field to the copied
+  multiplexers and compare, and up to the register again. The worst input
+  comes through a detour of the base's route (*Design review*, F4). The
+  item stands in `signoff/pending`. The last SIGNOFF PASS of the ECO
+  revision is run `eco-3` (+0.041 ns at ss), on commit 104e10f and the
+  base database of run `signoff-5`, from a build folder that held earlier
+  stages.
+- The ECO's first stage now gives the nets it routes again their diodes on
+  the global routes, before their detailed route (`flow/antenna_unrouted.tcl`,
+  commit 1e1e3b5). In run `flow-6`, trial 20, on `signoff-9`'s base and on 8
+  threads, it took 18.1 min instead of 144.1 min, with one detailed route
+  instead of five, and the repair stage 33.1 min with two; the ECO went from
+  the base's database to GDS in about an hour. Its setup at ss is the same
+  (-0.894 ns in the flow's own report).
 - Release 1.0 and the `v1.0` tag wait for one `make signoff` that signs off
-  both revisions with their release bars. At the pace of this machine the
-  whole run takes about 7 h (estimate from `signoff-9`) against a
-  budget of 4 h 30 min. The ECO stage is what limits it: its route and up to
-  five antenna rounds, each a detailed route over the whole block, most of
-  them for the nets of its own repair buffers, then its sign-off runs of
-  about 75 minutes (*Design review*, F3; runs `flow-5` and `signoff-9`). The
-  item stands in `signoff/pending` as `release-1.0`.
+  both revisions with their release bars. The ECO's setup at ss must pass
+  first. With the ECO's new antenna step, the whole run is estimated at
+  4 h 45 min to 5 h against a budget of 4 h 30 min: 2 h 17 min for the base
+  to GDS, an hour or a little more for the ECO (measured on 8 threads, where
+  the release run gives it 6), 73 min for its sign-off, whose DRC takes 70
+  of them, and the own checks (`signoff-9`, `eco-4`, `flow-6`). The item stands in
+  `signoff/pending` as `release-1.0`.
 
 **Not met:** both revisions miss the own clock tree targets at ss (the
 base also at ff), and `make
@@ -76,7 +88,11 @@ empty `build/` in a clean clone of commit 7cacbc7 (record
 `runs/signoff-9.rst`). The ECO figures come from run `eco-3`, on commit
 104e10f and the base database of run `signoff-5` (record `runs/eco-3.rst`).
 The figures are in `runs/signoff.csv` (the base's rows from `signoff-9`, the
-ECO's from `eco-3`).
+ECO's from `eco-3`). Run `eco-4` measured the ECO revision on the base of
+`signoff-9` (record `runs/eco-4.rst`): setup -0.907 / +2.732 / +3.650 ns and
+hold +0.346 / +0.089 / +0.039 ns at ss / tt / ff, 205.9 mW, 146 cells added,
+52 moved and 6 removed. It fails setup at ss, so the column keeps `eco-3`,
+the last run that signed the ECO revision off.
 
 | Target | Specification | Base, `signoff-9` | ECO, `eco-3` |
 |---|---|---|---|
@@ -153,14 +169,16 @@ Open:
   placement estimates, and the spread grows after routing. No stage
   balances the routed tree. Both rows stand in `signoff/pending`. Setup and
   hold pass at every corner with these trees.
+- The ECO revision fails setup at ss on the base of `signoff-9` by 0.907
+  ns (run `eco-4`; *Design review*, F4; `signoff/pending`). Sizing cannot
+  close it, and a compare beside each bank needs more than the 150 added
+  cells that the ECO may have (run `flow-6`, trial 21).
 - Release 1.0: no `make signoff` from an empty `build/` has completed both
   revisions in one run. Run `signoff-9` signed off the base and was stopped
-  in the ECO's repair stage (see *Status*). The whole run is estimated at
-  about 7 h against a budget of 4 h 30 min, and the ECO's antenna
-  rounds and sign-off are what limit it (`signoff/pending`, `release-1.0`;
-  *Design review*, F3).
-- The ECO revision's setup margin (+0.041 ns at ss in `eco-3`) is not yet
-  measured with the flow's newer repair aim (*Design review*, F4).
+  in the ECO's repair stage. With the ECO's antenna step of `flow-6` the
+  whole run is estimated at 4 h 45 min to 5 h against a budget of 4 h 30
+  min, the ECO's sign-off (73 min, most of it DRC) being the largest part
+  after the base (`signoff/pending`, `release-1.0`; *Design review*, F3).
 - The global router's detours round the SRAMs are repaired by buffers, not
   removed (*Design review*, F7, run `flow-5`). At tt and ff the base's worst
   setup path is bank 0's read into `read_data[14]` through twelve wire
@@ -255,8 +273,9 @@ took 2 h 17 min from synthesis to GDS in run `signoff-9`
 (`runs/signoff-9/stages.txt`), against 5 h 06 min with the flow of
 `signoff-7`. The base's two sign-off runs then took 70 and 79 minutes,
 most of it DRC. The ECO's first stage ran for 2 h 28 min in `signoff-9`,
-beside them, most of it in five detailed routes for its antenna rounds,
-which are the largest cost of the ECO.
+beside them, most of it in five detailed routes for its antenna rounds. With
+its diodes on the global routes it took 18.1 min on 8 threads in run
+`flow-6` (trial 20), and its repair stage 33.1 min.
 
 ## Layout of the repository
 
