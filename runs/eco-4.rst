@@ -78,3 +78,16 @@ the larger cell is slower into these loads, so sizing cannot close it.
 ``eco-3`` met this path with +0.041 ns on the base of run ``signoff-5``.
 The base of ``signoff-9`` is built by a different flow (detour buffers,
 repair at global route), and the loop through it now misses by 0.907 ns.
+
+How common such a detour is
+---------------------------
+
+``runs/eco-4/uturn.tcl`` walks the buffer tree below every gate's output in
+``signoff-9``'s base database and lists each load that lies within 100 um
+of its source gate but hangs behind over 500 um of buffer hops
+(``runs/eco-4/uturn_base.txt``). There are 10 such loads. Bank 5's
+``_057674_`` is the second, 6 um from its multiplexer behind 2,406 um and 9
+buffers; the first is a scan input behind a detour buffer (2,525 um), and
+the third a scan input of bank 5's read data (1,513 um). The detour that
+costs the ECO most is thus one of few, all behind the detour buffers or
+wire buffers of the base's global route.
