@@ -89,5 +89,5 @@ of its source gate but hangs behind over 500 um of buffer hops
 ``_057674_`` is the second, 6 um from its multiplexer behind 2,406 um and 9
 buffers; the first is a scan input behind a detour buffer (2,525 um), and
 the third a scan input of bank 5's read data (1,513 um). The detour that
-costs the ECO most is thus one of few, all behind the detour buffers or
-wire buffers of the base's global route.
+costs the ECO most is thus one of few; which step of the base flow
+chained each of them was not read.
