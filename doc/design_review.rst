@@ -563,18 +563,24 @@ review itself. The trials that followed are runs ``flow-3`` and
        which takes in the base's nets between 70% and 80% of the rule (89
        nets and 4,515 diodes on ``signoff-7``'s base, none at 10%). Rounds on
        routed wires now use 10%.
-     - ``flow-3``; open: in ``signoff-8`` the ECO's own route still left
-       53 nets over the rule, and its rounds took most of 2 h 18 min.
-       Repair on the ECO's global routes, as in the base, stopped its
-       detailed route with DRT-1231 and 22,569 violations (``flow-4``,
-       trial E) and was dropped. Pin access, a third of each round, cannot
-       be skipped: ``detailed_route -no_pin_access`` on a changed database
-       aborted (``flow-5``). ``signoff-9``: 54, 18 and 5 nets, then one
-       buffer; 146 cells added, 37 moved, 360 nets routed again and 325
-       diodes (against 1,469 nets and 735 diodes in ``eco-3``), in 2 h
-       28 min with five detailed routes. One round from a fresh session
-       left 9 nets and a second 7 (trials V1 and V3), so no way was found
-       that needs fewer rounds
+     - fixed by run ``flow-6``: the nets that the ECO routes again take their
+       diodes on their global routes before their one detailed route
+       (``flow/antenna_unrouted.tcl``). Earlier attempts: rounds at a 10%
+       margin (``flow-3``), which still left 53 nets in ``signoff-8``; repair
+       on the ECO's global routes, which stopped its route with DRT-1231 and
+       22,569 violations (``flow-4``, trial E), because ``repair_antennas``
+       leaves the wires that it builds from the global routes in the database
+       (``flow-6``, trial G: 22,197 violations; trial G2, with those wires
+       destroyed: 10 nets left after the route, against 54); and
+       ``detailed_route -no_pin_access``, which aborts (``flow-5``). Diodes
+       that the step puts on routed nets are taken out, and the new diodes are
+       renumbered, since ``repair_antennas`` crashed on a diode name taken by
+       the gaps. In ``flow-6``, trial 20, on ``signoff-9``'s base and 8
+       threads: the ECO stage took 18.1 min with one detailed route
+       (``signoff-9``: 144.1 min, five), 145 cells added, 37 moved, 360 nets
+       routed again and 499 diodes; the repair stage 33.1 min with two routes;
+       about an hour from the base's database to the ECO's GDS, against 3 h 09
+       min
    * - F4
      - The ECO revision's setup margin at ss is +0.041 ns against +0.386 ns
        for the base, and ``runs/eco-3/`` holds no path report.

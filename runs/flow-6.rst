@@ -132,3 +132,29 @@ of a1c751a with that patch:
 
 The trial was stopped in its first detailed route and the patch left as it
 was.
+
+Trial 20 again, with the names fixed
+------------------------------------
+
+``make eco_signoff ECO_THREADS=8`` in the same clone, now with the flow of
+commit 1e1e3b5 (the renaming in ``flow/antenna_unrouted.tcl``). It started
+at 00:22 and reached the ECO's GDS at 01:21, beside CI (13 min) and the
+sign-off of run ``eco-4``.
+
+- ``flow/eco.tcl``: 18.1 min, with the same figures as before (16 nets over
+  the ratio after its one detailed route, 49 diodes for the next route;
+  cells added 145, moved 37, nets routed again 360, removed 6, diodes 499).
+- Extraction of both corners: 3 min.
+- ``flow/eco_repair.tcl``: 33.1 min, against 37.2 min in ``eco-4``. 12
+  drivers strengthened (9, then 3), 43 nets routed again; its route left 3
+  nets over the ratio and its one antenna round none: two detailed routes,
+  as in ``eco-4``. Cells added 145, moved 48, resized 17, diodes 515 against
+  the base (``eco-4``: 146, 52, 21 and 330).
+- The flow's final report: setup -0.894 ns at ss and +3.660 ns at ff, hold
+  +0.317 and +0.052 ns (``eco-4``'s sign-off: -0.907, +3.650, +0.346 and
+  +0.039 ns). The 185 more diodes did not change the ECO's setup at ss by
+  more than 13 ps; the stall loop misses as in ``eco-4``.
+
+From the base's final database to the ECO's GDS the ECO took about an hour
+on 8 threads, against 3 h 09 min in ``signoff-9`` and ``eco-4`` (144.1 min,
+then 3 min of extraction, 37.2 min and 5 min) on 6.
