@@ -158,3 +158,32 @@ sign-off of run ``eco-4``.
 From the base's final database to the ECO's GDS the ECO took about an hour
 on 8 threads, against 3 h 09 min in ``signoff-9`` and ``eco-4`` (144.1 min,
 then 3 min of extraction, 37.2 min and 5 min) on 6.
+
+Trial 20's sign-off, and nets left without wires
+------------------------------------------------
+
+``signoff run signoff/scc_eco.toml -j 5 --record`` in the trial's clone
+(started 01:22). ``slack`` fails as in ``eco-4``: -0.916 ns at ss on the
+stall loop, 2 of 13,089 endpoints. ``electrical`` fails too, which it did
+not in ``eco-4``: 19 pins over 1 ns of slew at ss, the worst 1.206 ns
+(``runs/flow-6/trial20_max_slew.txt``). They lie on three port-1 address
+nets after the replay multiplexers (``pin_addr`` of banks 5, 4 and 0),
+driven by the base's inv_1 replay inverters, which the repair stage left as
+they were. ``antenna``, ``routing``, ``frozen``, ``equiv``, ``gatesim``,
+``rtl``, ``mutants`` and ``lvs`` passed. The worst paths are in
+``runs/flow-6/trial20_paths/``.
+
+``runs/flow-6/replay_slew.tcl`` reads the three inverters' slew at ss: 0.12
+to 0.13 ns on the ECO stage's database with its extraction, 1.06 to 1.20 ns
+on the final one, and 0.16 to 0.17 ns in ``eco-4``. On the ECO stage's
+database their nets have no wire. ``runs/flow-6/unrouted_nets.tcl`` counts
+129 signal nets there with guides and no wire (0 in ``eco-4`` and in trial
+G2). After a detailed route, ``repair_antennas`` takes the wires off the
+nets that it repairs: on trial G2's database one iteration put 34 diodes in
+and left 11 nets without a wire (``runs/flow-6/repair_unroutes.tcl``). So
+the diodes that the ECO stage left for the repair stage's route also left
+their nets unrouted, the repair stage's extraction saw no wire on them, its
+drivers were not strengthened, and its route then laid about 300 um on each.
+The ECO stage therefore goes back to antenna rounds after its route, each
+routed at once, with the diodes on the global routes kept before it (trial
+22).
