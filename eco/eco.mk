@@ -55,7 +55,7 @@ $(ECO_STAMP_DIR)/$(1): FORCE $(ECO_SRC)/design.json | $(filter $(ECO_BUILD)/% $(
 endef
 
 $(eval $(call eco_stamp,synth,$$(eco_rtl_files) flow/synth.tcl $(ECO_VIEWS)/$(SRAM).lib,$(LANES) $(SLOW_LIB) $(SYNTH_DONT_USE) $(CLOCK_PERIOD_PS)))
-$(eval $(call eco_stamp,eco,$(ECO_BASE)/6_final.odb $(ECO_BASE)/1_synth.v $(ECO_BASE)/reports/scan_chains.txt $(ECO_BUILD)/1_synth.v flow/eco.tcl flow/antenna_unrouted.tcl $(COMMON) $(ECO_VIEWS)/$(SRAM).lib,$(ANTENNA_GLOBAL_MARGIN) $(ANTENNA_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_MIN_ROUTING_LAYER) $(DONT_USE_CELLS) $(ECO_THREADS)))
+$(eval $(call eco_stamp,eco,$(ECO_BASE)/6_final.odb $(ECO_BASE)/1_synth.v $(ECO_BASE)/reports/scan_chains.txt $(ECO_BUILD)/1_synth.v flow/eco.tcl flow/antenna_unrouted.tcl flow/antenna_fix.tcl $(COMMON) $(ECO_VIEWS)/$(SRAM).lib,$(ANTENNA_ROUNDS) $(ANTENNA_GLOBAL_MARGIN) $(ANTENNA_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_MIN_ROUTING_LAYER) $(DONT_USE_CELLS) $(ECO_THREADS)))
 $(eval $(call eco_stamp,eco_repair,$(ECO_BUILD)/7_1_eco.odb flow/eco_repair.tcl flow/extract.tcl flow/antenna_fix.tcl flow/antenna_wire.tcl $(COMMON) $(ECO_VIEWS)/$(SRAM).lib,$(ANTENNA_ROUNDS) $(ANTENNA_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_MIN_ROUTING_LAYER) $(DONT_USE_CELLS) $(ECO_THREADS) $(RCX_RULES_SLOW) $(RCX_RULES_FAST)))
 $(eval $(call eco_stamp,report,$(ECO_BUILD)/7_eco.odb flow/extract.tcl flow/report_final.tcl flow/reports.tcl $(COMMON),$(RCX_RULES_SLOW) $(RCX_RULES_FAST)))
 $(eval $(call eco_stamp,gds,$(ECO_BUILD)/7_eco.def flow/gds.py $(ECO_VIEWS)/$(SRAM).lef,$(TECH_LEF) $(CELL_LEF) $(CELL_GDS) $(SRAM_GDS) $(KLAYOUT_TECH)))

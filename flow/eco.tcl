@@ -733,28 +733,25 @@ global_connect
 puts [format "eco: routed after %.1f minutes" [expr {([clock seconds] - $started) / 60.0}]]
 
 # ANTENNAS
-# The few nets left over the ratio get diodes beside their gates, with every
-# cell locked, and the repair stage's detailed route joins them
-# (flow/eco_repair.tcl), as the base's antenna stage leaves its diodes to the
-# timing ECO's route. A round of their own here would be one more detailed
-# route over the whole block, its pin access alone 7 to 9 minutes (run
-# signoff-9). The repair stage's rounds take what is left.
-set antennas [check_antennas -report_file $::env(REPORT_DIR)/eco_antennas.rpt]
-puts "eco: $antennas nets over the antenna ratio after routing"
-if {$antennas > 0} {
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
+# The few nets left over the ratio are repaired in rounds, each routed at
+# once. Diodes left for the repair stage's route would not do: after a
+# detailed route, repair_antennas takes the wires off the nets that it
+# repairs, and in trial 20 of run flow-6 the database then held 129 nets
+# without a wire, which the repair stage's extraction missed. Their drivers
+# were left weak, and after that stage's route three replay inverters drove
+# 1.2 ns of slew. Every cell stays locked while repair places its diodes.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
     }
-    set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    global_connect
+}
+source $::env(FLOW_DIR)/antenna_fix.tcl
+set antennas [antenna_repair $::env(ANTENNA_ROUNDS) $::env(REPORT_DIR)/eco_antennas.rpt \
+    $::env(REPORT_DIR)/eco_drc.rpt eco]
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
 }
 
 # FILL
