@@ -163,14 +163,15 @@ Trial 20's sign-off, and nets left without wires
 ------------------------------------------------
 
 ``signoff run signoff/scc_eco.toml -j 5 --record`` in the trial's clone
-(started 01:22). ``slack`` fails as in ``eco-4``: -0.916 ns at ss on the
+(started 01:22, ended 02:35): SIGNOFF FAIL, 28 checks passed, ``slack`` and
+``electrical`` failed. ``slack`` fails as in ``eco-4``: -0.916 ns at ss on the
 stall loop, 2 of 13,089 endpoints. ``electrical`` fails too, which it did
 not in ``eco-4``: 19 pins over 1 ns of slew at ss, the worst 1.206 ns
 (``runs/flow-6/trial20_max_slew.txt``). They lie on three port-1 address
 nets after the replay multiplexers (``pin_addr`` of banks 5, 4 and 0),
 driven by the base's inv_1 replay inverters, which the repair stage left as
 they were. ``antenna``, ``routing``, ``frozen``, ``equiv``, ``gatesim``,
-``rtl``, ``mutants`` and ``lvs`` passed. The worst paths are in
+``rtl``, ``mutants``, ``lvs`` and ``drc`` passed. The worst paths are in
 ``runs/flow-6/trial20_paths/``.
 
 ``runs/flow-6/replay_slew.tcl`` reads the three inverters' slew at ss: 0.12
@@ -187,3 +188,20 @@ drivers were not strengthened, and its route then laid about 300 um on each.
 The ECO stage therefore goes back to antenna rounds after its route, each
 routed at once, with the diodes on the global routes kept before it (trial
 22).
+
+Trial 22: routed rounds after the route
+---------------------------------------
+
+``make build/scc_eco/reports/eco_timing.txt ECO_THREADS=8`` in a clone of
+commit 1e1e3b5 with the ECO stage of commit 817ffa7 (diodes on the global
+routes, then routed antenna rounds), on a copy of ``signoff-9``'s base,
+started at 02:07 beside the end of trial 20's sign-off.
+
+- ``flow/eco.tcl``: 55.1 min, against 144.1 min in ``signoff-9`` (6
+  threads there) and 18.1 min in trial 20, which left the rounds to the
+  next stage. Routed after 18.1 min, with 16 nets over the ratio; rounds of
+  16, 3 and 2 nets, then none: four detailed routes, against five in
+  ``signoff-9`` (54, 18, 5 nets, the buffer fallback, 0). Cells added 145,
+  moved 37, nets routed again 360, removed 6, diodes 536.
+- The rounds converge no faster than before once the first route is done:
+  each took 12 to 13 min, pin access about 5 min of it.
