@@ -563,24 +563,26 @@ review itself. The trials that followed are runs ``flow-3`` and
        which takes in the base's nets between 70% and 80% of the rule (89
        nets and 4,515 diodes on ``signoff-7``'s base, none at 10%). Rounds on
        routed wires now use 10%.
-     - fixed by run ``flow-6``: the nets that the ECO routes again take their
-       diodes on their global routes before their one detailed route
-       (``flow/antenna_unrouted.tcl``). Earlier attempts: rounds at a 10%
-       margin (``flow-3``), which still left 53 nets in ``signoff-8``; repair
-       on the ECO's global routes, which stopped its route with DRT-1231 and
-       22,569 violations (``flow-4``, trial E), because ``repair_antennas``
-       leaves the wires that it builds from the global routes in the database
-       (``flow-6``, trial G: 22,197 violations; trial G2, with those wires
-       destroyed: 10 nets left after the route, against 54); and
-       ``detailed_route -no_pin_access``, which aborts (``flow-5``). Diodes
-       that the step puts on routed nets are taken out, and the new diodes are
-       renumbered, since ``repair_antennas`` crashed on a diode name taken by
-       the gaps. In ``flow-6``, trial 20, on ``signoff-9``'s base and 8
-       threads: the ECO stage took 18.1 min with one detailed route
-       (``signoff-9``: 144.1 min, five), 145 cells added, 37 moved, 360 nets
-       routed again and 499 diodes; the repair stage 33.1 min with two routes;
-       about an hour from the base's database to the ECO's GDS, against 3 h 09
-       min
+     - improved by run ``flow-6``, still open: the nets that the ECO routes
+       again take their diodes on their global routes before their detailed
+       route (``flow/antenna_unrouted.tcl``), which leaves 16 nets over the
+       rule after it instead of 54, and the rest are repaired in routed
+       rounds. Earlier attempts: rounds at a 10% margin (``flow-3``), which
+       still left 53 nets in ``signoff-8``; repair on the ECO's global routes,
+       which stopped its route with DRT-1231 and 22,569 violations
+       (``flow-4``, trial E), because ``repair_antennas`` leaves the wires
+       that it builds from the global routes in the database (``flow-6``,
+       trial G; with those wires destroyed, trial G2); and ``detailed_route
+       -no_pin_access``, which aborts (``flow-5``). Diodes that the step puts
+       on routed nets are taken out, and the new diodes renumbered, since
+       ``repair_antennas`` crashed on a diode name taken by the gaps. Diodes
+       left for the repair stage's route (trial 20, 18.1 min) left 129 nets
+       without wires, and sign-off then failed slew, so that form was dropped.
+       In trial 22, on ``signoff-9``'s base and 8 threads, the ECO stage took
+       55.1 min with four detailed routes (``signoff-9``: 144.1 min, five on 6
+       threads), 145 cells added, 37 moved, 360 nets routed again and 536
+       diodes. The rounds after the first route still cost 12 to 13 min each;
+       the flow of commit 817ffa7 is not yet signed off
    * - F4
      - The ECO revision's setup margin at ss is +0.041 ns against +0.386 ns
        for the base, and ``runs/eco-3/`` holds no path report.

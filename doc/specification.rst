@@ -686,8 +686,8 @@ driver is nearest.
   routes before their detailed route, with every cell locked, as the base's
   nets do (*Antenna repair*); diodes that this puts on routed nets are taken
   out again, since each would route its net again. The nets still over the
-  rule after the route get diodes beside their gates, and the repair
-  stage's detailed route joins them.
+  rule after the route are repaired in rounds as in the base flow, each
+  routed at once, with every cell locked.
 - The routed ECO is then extracted, one corner a session, and its drivers
   are resized on those parasitics (``flow/eco_repair.tcl``). The antenna
   rounds put hundreds of diodes on the long new loads, and in run eco-1 the

@@ -292,12 +292,12 @@ count of the kit's deck on the GDS.
      - 765,837
      - ``eco-4.rst``
    * - ``flow-6``
-     - ad6c67b, a1c751a, 1e1e3b5
-     - ECO trials on ``signoff-9``'s base: diodes on the global routes of the ECO's rerouted nets (trials G, G2), the ECO stage in 18.1 min instead of 144.1 (trial 20), the diode-name crash and its fix, a compare beside each bank (trial 21, stopped: over the limit of added cells)
+     - ad6c67b, a1c751a, 1e1e3b5, 817ffa7
+     - ECO trials on ``signoff-9``'s base: diodes on the global routes of the ECO's rerouted nets (trials G, G2); diodes left for the next route (trial 20: ECO stage 18.1 min, sign-off fails slack and slew, 129 nets left unrouted); the diode-name crash and its fix; a compare beside each bank (trial 21, stopped: over the limit of added cells); routed rounds after the route (trial 22: ECO stage 55.1 min, four detailed routes)
+     - -0.916 (trial 20, sign-off, ss)
      -
      -
      -
-     -
-     -
+     - 0 (trial 20)
      -
      - ``flow-6.rst``

@@ -51,19 +51,23 @@ the own clock tree targets (below).
   base database of run `signoff-5`, from a build folder that held earlier
   stages.
 - The ECO's first stage now gives the nets it routes again their diodes on
-  the global routes, before their detailed route (`flow/antenna_unrouted.tcl`,
-  commit 1e1e3b5). In run `flow-6`, trial 20, on `signoff-9`'s base and on 8
-  threads, it took 18.1 min instead of 144.1 min, with one detailed route
-  instead of five, and the repair stage 33.1 min with two; the ECO went from
-  the base's database to GDS in about an hour. Its setup at ss is the same
-  (-0.894 ns in the flow's own report).
+  the global routes, before their detailed route (`flow/antenna_unrouted.tcl`),
+  and then repairs what is left in routed rounds (commit 817ffa7). In run
+  `flow-6`, trial 22, on `signoff-9`'s base and on 8 threads, it took 55.1
+  min with four detailed routes, against 144.1 min with five in
+  `signoff-9` on 6 threads. Leaving the last diodes to the repair stage's
+  route (trial 20: 18.1 min) left 129 nets without wires for that stage's
+  extraction, and its sign-off then failed slew on three replay inverters'
+  nets; that form was dropped. The flow of commit 817ffa7 has not been
+  signed off.
 - Release 1.0 and the `v1.0` tag wait for one `make signoff` that signs off
   both revisions with their release bars. The ECO's setup at ss must pass
   first. With the ECO's new antenna step, the whole run is estimated at
-  4 h 45 min to 5 h against a budget of 4 h 30 min: 2 h 17 min for the base
-  to GDS, an hour or a little more for the ECO (measured on 8 threads, where
-  the release run gives it 6), 73 min for its sign-off, whose DRC takes 70
-  of them, and the own checks (`signoff-9`, `eco-4`, `flow-6`). The item stands in
+  about 5 h 30 min against a budget of 4 h 30 min: 2 h 17 min for the base
+  to GDS, about 1 h 40 min for the ECO (its first stage measured at 55 min
+  on 8 threads, where the release run gives it 6, and its repair stage at
+  33 to 37 min), 73 min for its sign-off, whose DRC takes 70 of them, and
+  the own checks (`signoff-9`, `eco-4`, `flow-6`). The item stands in
   `signoff/pending` as `release-1.0`.
 
 **Not met:** both revisions miss the own clock tree targets at ss (the
@@ -176,7 +180,7 @@ Open:
 - Release 1.0: no `make signoff` from an empty `build/` has completed both
   revisions in one run. Run `signoff-9` signed off the base and was stopped
   in the ECO's repair stage. With the ECO's antenna step of `flow-6` the
-  whole run is estimated at 4 h 45 min to 5 h against a budget of 4 h 30
+  whole run is estimated at about 5 h 30 min against a budget of 4 h 30
   min, the ECO's sign-off (73 min, most of it DRC) being the largest part
   after the base (`signoff/pending`, `release-1.0`; *Design review*, F3).
 - The global router's detours round the SRAMs are repaired by buffers, not
@@ -274,8 +278,8 @@ took 2 h 17 min from synthesis to GDS in run `signoff-9`
 `signoff-7`. The base's two sign-off runs then took 70 and 79 minutes,
 most of it DRC. The ECO's first stage ran for 2 h 28 min in `signoff-9`,
 beside them, most of it in five detailed routes for its antenna rounds. With
-its diodes on the global routes it took 18.1 min on 8 threads in run
-`flow-6` (trial 20), and its repair stage 33.1 min.
+its diodes on the global routes it took 55.1 min on 8 threads in run
+`flow-6` (trial 22), with four.
 
 ## Layout of the repository
 
