@@ -91,3 +91,14 @@ buffers; the first is a scan input behind a detour buffer (2,525 um), and
 the third a scan input of bank 5's read data (1,513 um). The detour that
 costs the ECO most is thus one of few; which step of the base flow
 chained each of them was not read.
+
+Own checks
+----------
+
+The scan shift simulation passed (6,207 flops in 8 chains), and so did the
+four-state simulation (every control output known at all 1,519 samples
+after the resets). ``make targets`` missed 4 of 37, the clock targets as in
+the base: ``pt_*`` skew 0.434 ns at ss (at most 0.37), ``clk`` insertion
+4.645 to 5.569 ns at ss (at most 5.5), spread 0.924 ns at ss and 0.328 ns at
+ff (at most 0.7 and 0.3). Trial 20 of run ``flow-6`` gave the same verdicts
+(0.426, 4.637 to 5.563, 0.926 and 0.329 ns).
