@@ -581,8 +581,10 @@ review itself. The trials that followed are runs ``flow-3`` and
        In trial 22, on ``signoff-9``'s base and 8 threads, the ECO stage took
        55.1 min with four detailed routes (``signoff-9``: 144.1 min, five on 6
        threads), 145 cells added, 37 moved, 360 nets routed again and 536
-       diodes. The rounds after the first route still cost 12 to 13 min each;
-       the flow of commit 817ffa7 is not yet signed off
+       diodes, and the repair stage 15.5 min with one route and no round
+       (``eco-4``: 37.2 min, two), about 78 min to the ECO's final report
+       against 3 h 09 min. The rounds after the first route still cost 12 to
+       13 min each; the flow of commit 817ffa7 is not yet signed off
    * - F4
      - The ECO revision's setup margin at ss is +0.041 ns against +0.386 ns
        for the base, and ``runs/eco-3/`` holds no path report.

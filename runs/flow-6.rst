@@ -205,3 +205,18 @@ started at 02:07 beside the end of trial 20's sign-off.
   moved 37, nets routed again 360, removed 6, diodes 536.
 - The rounds converge no faster than before once the first route is done:
   each took 12 to 13 min, pin access about 5 min of it.
+- Extraction of both corners: 3 min.
+- ``flow/eco_repair.tcl``: 15.5 min with one detailed route; no net was
+  over the ratio after it, so it ran no round (``eco-4``: 37.2 min, two
+  routes; trial 20: 33.1 min, two). 17 drivers strengthened, 55 nets routed
+  again; cells added 145, moved 52, resized 21, diodes 536.
+- The flow's final report (``runs/flow-6/trial22_eco_timing.txt``): setup
+  -0.892 ns at ss and +3.659 ns at ff, hold +0.317 and +0.052 ns. Its
+  electrical report lists no pin over the slew limit (trial 20's listed the
+  replay inverters' nets at 1.20 ns), only the fanout of bank 0's
+  ``dout1[14]``, which ``eco-4``'s report lists too and sign-off does not.
+
+From the base's final database to the ECO's final report the ECO took
+about 78 min on 8 threads (03:27), against 3 h 09 min in ``signoff-9`` and
+``eco-4`` on 6. The trial stopped there, since its target was the report;
+no GDS and no sign-off of this flow were made.

@@ -55,7 +55,10 @@ the own clock tree targets (below).
   and then repairs what is left in routed rounds (commit 817ffa7). In run
   `flow-6`, trial 22, on `signoff-9`'s base and on 8 threads, it took 55.1
   min with four detailed routes, against 144.1 min with five in
-  `signoff-9` on 6 threads. Leaving the last diodes to the repair stage's
+  `signoff-9` on 6 threads, and its repair stage 15.5 min with one route:
+  about 78 min from the base's final database to the ECO's final report,
+  against 3 h 09 min, with the same setup at ss (-0.892 ns in the flow's
+  report) and no slew miss in it. Leaving the last diodes to the repair stage's
   route (trial 20: 18.1 min) left 129 nets without wires for that stage's
   extraction, and its sign-off then failed slew on three replay inverters'
   nets; that form was dropped. The flow of commit 817ffa7 has not been
@@ -63,10 +66,9 @@ the own clock tree targets (below).
 - Release 1.0 and the `v1.0` tag wait for one `make signoff` that signs off
   both revisions with their release bars. The ECO's setup at ss must pass
   first. With the ECO's new antenna step, the whole run is estimated at
-  about 5 h 30 min against a budget of 4 h 30 min: 2 h 17 min for the base
-  to GDS, about 1 h 40 min for the ECO (its first stage measured at 55 min
-  on 8 threads, where the release run gives it 6, and its repair stage at
-  33 to 37 min), 73 min for its sign-off, whose DRC takes 70 of them, and
+  about 5 h against a budget of 4 h 30 min: 2 h 17 min for the base to
+  GDS, about 1 h 25 min for the ECO (78 min measured on 8 threads, where
+  the release run gives it 6), 73 min for its sign-off, whose DRC takes 70 of them, and
   the own checks (`signoff-9`, `eco-4`, `flow-6`). The item stands in
   `signoff/pending` as `release-1.0`.
 
@@ -180,7 +182,7 @@ Open:
 - Release 1.0: no `make signoff` from an empty `build/` has completed both
   revisions in one run. Run `signoff-9` signed off the base and was stopped
   in the ECO's repair stage. With the ECO's antenna step of `flow-6` the
-  whole run is estimated at about 5 h 30 min against a budget of 4 h 30
+  whole run is estimated at about 5 h against a budget of 4 h 30
   min, the ECO's sign-off (73 min, most of it DRC) being the largest part
   after the base (`signoff/pending`, `release-1.0`; *Design review*, F3).
 - The global router's detours round the SRAMs are repaired by buffers, not
