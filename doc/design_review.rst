@@ -602,10 +602,19 @@ review itself. The trials that followed are runs ``flow-3`` and
        1.5 to 2.0 ns into long wires, and 1.1 ns of ``stall_next`` up to the
        register. Sizing does not close it (mux4_4 is slower into these loads),
        and a compare beside each bank is over the limit of 150 added cells
-       (``flow-6``, trial 21). Next: make the base keep the loop short (the
-       stall fan-out and the replay multiplexers' outputs are not critical in
-       the base, so its flow lets them detour), and take the detoured copy out
-       of the ECO's reach. Paths: ``runs/eco-4/paths_scc_eco/``; the row
+       (``flow-6``, trial 21). Paths: ``runs/eco-4/paths_scc_eco/``.
+       Third attempt, at the cause: the compare no longer reads the pins.
+       It is made on the registers in front of the replay multiplexers
+       (read sequencer and replay registers) and the stall register selects
+       the result, the same function, so the stall fan-out, the multiplexers
+       and the detour are out of the loop; and each field of the selected
+       bank's word is read from one of two banks, since the read schedule
+       gives all banks the same fields by bank bit (specification, *ECO
+       revision*). Run ``flow-7`` on ``signoff-9``'s base: 52 copied gates
+       (58 before), 20 buffers and 34 resized drivers at placement (84 and
+       89 before), no setup miss at the repair's 0.1 ns margin and +0.56 ns
+       worst at placement (-0.66 ns before), 173 nets routed again instead
+       of 363. The release run signs it off or not; until then the row
        stands in ``signoff/pending``
    * - F5
      - Each revision needs a recorded sign-off run and a release run, one

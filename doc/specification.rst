@@ -521,14 +521,14 @@ after it.
 
 The new term is formed in ``scc_stall`` in the cycle between ``w0`` and
 ``w1``. In that cycle the pending write's registers and the port-1 pins hold
-exactly what the macro latches at ``w1``:
+exactly what the macro latches at ``w1``. As a function, the term is
 
 .. code-block:: systemverilog
 
    collision  = write_valid & pin_read[write_bank] & (pin_addr[write_bank] == write_addr);
    stall_next = rst_n & (load_q | collision | out_full_next);
 
-The port-1 address is taken after the replay multiplexer (``pin_addr`` and
+The port-1 address counts after the replay multiplexer (``pin_addr`` and
 ``pin_read`` of ``scc_sram_bank``), because during a stall the pins repeat the
 replay register and not the schedule. A write that arrives during a
 backpressure stall is therefore compared with the replayed read, which is the
@@ -537,8 +537,46 @@ the read data register skips the undefined data of ``w1`` and the replay at
 ``w2`` reads after the write. No flop is added. The stall register, its
 fan-out, the clock gates and the replay registers stay as they are.
 
+The pins are ``stall ? replay : schedule``, and the stall register is the
+select of every bank's replay multiplexer, so a compare on the pins starts at
+the stall register, crosses its fan-out to the eight banks and comes back to
+the stall register's own input. On the base of run signoff-9 that loop missed
+setup at ss by 0.907 ns (run eco-4). The RTL therefore compares the
+registers in front of the multiplexers, and the stall register selects the
+result:
+
+.. code-block:: systemverilog
+
+   read_word   = {read_addr[{wb[2], 2'b00}][8:6], read_addr[{1'b0, wb[1], 1'b0}][5:3],
+                  read_addr[{2'b00, wb[0]}][2:0]};           // wb is write_bank
+   replay_word = {replay_addr[{wb[2], 2'b00}][8:6], replay_addr[{1'b0, wb[1], 1'b0}][5:3],
+                  replay_addr[{2'b00, wb[0]}][2:0]};
+   read_hit    = read_enable[0] & (read_word == write_addr);
+   replay_hit  = replay_read[0] & (replay_word == write_addr);
+   collision   = write_valid & (stall_q ? replay_hit : read_hit);
+
+Selecting after the compare instead of before it is the same function. The
+words are taken from four banks instead of the selected one, which is the
+same value by two properties of the read schedule: every bank reads at the
+same edges (``read_enable`` is one bit for all eight), and the field of axis
+``k`` in bank ``b``'s address depends on ``b_k`` alone (*Memories and grid*:
+the offset ``o_k = (b_k XOR i0_k[0]) + 2*c_k``), so that the x field of bank
+``b`` equals that of bank ``b[0]``, its y field that of bank ``{b[1], 0}``
+and its z field that of bank ``{b[2], 0, 0}``. The replay registers of all
+banks load at the same edges from these pins, so they keep the same
+equalities whenever ``replay_read`` is set; while it is clear, both forms
+are 0. The selected bank's word is then read from one of two banks per
+field, which needs 18 two-input multiplexers and the registers of four banks
+instead of an 8-to-1 multiplexer over the pins of all eight. The bank
+module gives its replay registers out as ``replay_addr_q`` and
+``replay_read_q``; nothing else in it changes. The ECO bench checks the stall
+after every collision of the behavioural model, which follows the pins
+(*Verification*, *ECO revision*).
+
 The term depends on these properties of the base design:
 
+- The read schedule's bank addresses are built from shared x, y and z
+  fields, and all banks read at the same edges (above).
 - ``write_bank`` is loaded at the same edge as the one-hot ``write_enable``,
   so ``write_valid`` with ``write_bank`` selects exactly the bank whose
   ``csb0`` is low at ``w1``.
@@ -581,11 +619,12 @@ The check must therefore look at the stall after each collision.
 Size of the change
 ~~~~~~~~~~~~~~~~~~
 
-The term adds an 8-to-1 multiplexer of ten bits (the nine address bits and the
-read bit of each bank's port-1 pins), a 9-bit equality with ``write_addr`` and
-the gates that join it to ``write_valid`` and ``stall_next``. It was estimated
+The term adds two selections of a 9-bit word from two banks per field, two
+9-bit equalities with ``write_addr``, the select by the stall register and
+the gates that join it to ``write_valid`` and ``stall_next``. It was counted
 with ``flow/synth.tcl`` on the base RTL, with the reset stage of *Reset
-distribution*, and on the same RTL patched:
+distribution*, and on the same RTL patched (the ECO's first stage, run
+flow-7, prints both flat counts):
 
 .. list-table::
    :header-rows: 1
@@ -595,14 +634,16 @@ distribution*, and on the same RTL patched:
      - ECO revision
    * - ``scc_stall`` cells (flops)
      - 3 (2)
-     - 47 (2)
+     - 49 (2)
    * - Flat netlist cells
      - 67,421
-     - 67,475
+     - 67,469
 
-``scc_stall`` grows by 44 cells, 20 of them ``mux4_2`` and 9 ``mux2i_1``, and
-the flat netlist by 54, within the limit of 150 added cells. The physical ECO
-is counted on the routed database.
+``scc_stall`` grows by 46 cells, 18 of them ``mux2i_1`` and 8 ``xnor2_1``,
+and the flat netlist by 48, within the limit of 150 added cells. The
+physical ECO is counted on the routed database. The compare on the pins of
+all eight banks, which the ECO revision had up to run eco-4, took 44 cells
+with 20 ``mux4_2``.
 
 Throughput during a grid load
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -652,12 +693,16 @@ Delivery
 
 The frozen base design keeps its RTL, testbench and scripts, so ``make``
 rebuilds the base database unchanged. The ECO revision is the patch
-``eco/rtl.patch``, which changes only ``rtl/scc_stall.sv`` and is applied to a
-copy of ``rtl/``, and a script that changes the routed base database. The
-base testbench passes unchanged on the patched RTL (``signoff run`` with
-``--only design,bench`` on a patched copy). Its grid write stall
-sweep no longer stalls there, because it writes only nodes that no point
-uses.
+``eco/rtl.patch``, which is applied to a copy of ``rtl/``, and a script that
+changes the routed base database. The patch changes the term in
+``rtl/scc_stall.sv``, gives each bank's replay registers out of
+``rtl/scc_sram_bank.sv`` as two output ports, and joins them in
+``rtl/scc.sv``; the bank's registers and gates are unchanged, and so is its
+netlist apart from the new nets' names. The base testbench passed unchanged on
+the patched RTL of run eco-4 (``signoff run`` with ``--only design,bench`` on
+a patched copy); on the present patch the ECO bench was run, not the base
+bench. The base bench's grid write stall sweep no longer stalls on the
+patched RTL, because it writes only nodes that no point uses.
 
 Physical ECO
 ~~~~~~~~~~~~

@@ -73,7 +73,7 @@ bench,mutants`` again passes every run, and the default draw is again 30 of
 30 and 19 of 20 with one proved equivalent. Its survivor is the first one
 below.
 
-Two survivors cannot be reached by any input:
+Three survivors cannot be reached by any input:
 
 - The stall term in the enable of the front end's stage-3 clock gate (stuck
   at 0). While stage 2 is held by a stall, stage 3 is reloaded with the same
@@ -84,6 +84,23 @@ Two survivors cannot be reached by any input:
   1 to ``T*T``, and ``P2`` keeps only bits 8 and up, which would change only
   if ``T*T`` ended in 255 modulo 256. No square does, since every square is 0
   or 1 modulo 4. The proof in the mutant check ran out of time.
+- ``u_weight3d.rst_n_q`` stuck at 1 in the reset of ``valid_b`` (the draw of
+  signoff 1.6d, base and ECO revision, run flow-7). Take E as the first edge
+  that samples ``rst_n`` low. After a reset of two cycles or more,
+  ``valid_b`` loads the cleared ``valid_a`` at E + 2 and leaves one extra
+  load of stage c, which ``valid_c``, cleared at the same edge, keeps from
+  stage d. After a one-cycle pulse a node cycle that stage a held at E
+  survives as a lone token and writes one ``node_weight``, but the only
+  readers of ``node_weight`` are the lanes' Booth rows, registered under
+  ``valid[3] & ~stall``, whose valid bits, like the read schedule's and the
+  crossbar's tags, cleared at E + 1. The first cluster after the reset is
+  taken one edge later at the earliest, and each of its nodes writes its own
+  weight one edge before the lanes read it, so the lone token's weight is
+  never read. ``STATUS.BUSY`` has no term from ``scc_weight3d``. A Verilator
+  build of the mutant outside sign-off ran ``core_reset`` once: the lone
+  token occurred 44 times, and a per-cycle trace of ``clu_ready``,
+  ``pt_valid``, ``pt_data`` and the AXI read and write answers was the same
+  as that of the unmutated build. The other runs were not run on the mutant.
 
 Coverage
 --------
@@ -437,7 +454,19 @@ The ``--seed 2`` draw ran on the same sources. Before the change to
 the z grid coordinate of the front end, because the random scale sets kept
 every z offset inside the clamp range.
 
-The survivor of the default draw leaves the replay read bit of bank 2
+The ECO revision's compare is now made on the registers in front of the
+replay multiplexers and selected by the stall register (specification, *ECO
+revision*; run flow-7). signoff 1.6d's draw on that RTL, with ``collision``
+on the small grid from node 0 as above, left one survivor in the new logic:
+bit 2 of bank 1's replay address stuck at 0 in the x field's select. On that
+grid every window stays within nodes 0 to 7, so the top bit of each field of
+a bank's word is always 0 in the reads that the writes meet. ``collision``
+now runs on the small grid from node 4 to 11 on each axis (``box_first`` in
+``scc_tb``; 0, and the same random draws as before, in every other run), and
+on the same RTL the survivor was killed. The bad-input builds below were not
+built again for the register compare.
+
+The survivor of the earlier default draw leaves the replay read bit of bank 2
 without its reset (``rst_n_q`` stuck at 1). The stale bit outlives the reset
 only after a one-cycle pulse with ``CTRL.LOAD`` holding the stall, and then
 it changes only the idle port-1 pins, a read data capture that no tag takes,

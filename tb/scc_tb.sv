@@ -120,6 +120,7 @@ module scc_tb;
   logic [31:0] ambiguous_word;
   open_write_t open_writes [$];
   profile_t    profile = PROFILE_FULL;
+  int          box_first = 0;   // first node on each axis of the small grid
 
   // SCOREBOARD
   point_entry_t scoreboard [$];
@@ -988,8 +989,11 @@ module scc_tb;
 
   function automatic constants_t random_constants(profile_t mapping);
     constants_t c;
-    longint u_low  = (mapping == PROFILE_FULL) ? U_MIN - 3000 : U_MIN - 1500;
-    longint u_high = (mapping == PROFILE_FULL) ? U_MAX + 3000 : 6 * 4096 - 1;
+    // The small grid at node 0 reaches below the grid, so that the clamp is taken; one
+    // further up starts at its first node, so that its windows stay on known nodes.
+    longint u_low  = (mapping == PROFILE_FULL) ? U_MIN - 3000 :
+                     (box_first == 0) ? U_MIN - 1500 : U_MIN + box_first * 4096;
+    longint u_high = (mapping == PROFILE_FULL) ? U_MAX + 3000 : (6 + box_first) * 4096 - 1;
     real    angle  = real'($urandom % 3600) * 3.14159265358979 / 1800.0;
     c.t0     = 20'($urandom);
     c.vdrift = 16'($urandom);
@@ -1016,13 +1020,17 @@ module scc_tb;
     axi_wait();
   endtask
 
+  function automatic bit in_box(int i);
+    return i >= box_first && i < box_first + 8;
+  endfunction
+
   task automatic load_grid(profile_t mapping);
     phase = "grid load";
     register_write(ADDR_CTRL, CTRL_LOAD);
     for (int index = 0; index < GRID_NODES; index++) begin
       int ix, iy, iz;
       node_coordinates(index, ix, iy, iz);
-      if (mapping == PROFILE_FULL || (ix < 8 && iy < 8 && iz < 8)) begin
+      if (mapping == PROFILE_FULL || (in_box(ix) && in_box(iy) && in_box(iz))) begin
         register_write(node_address(index), $urandom);
         grid_known[index] = 1;
       end
@@ -1235,7 +1243,7 @@ module scc_tb;
       int index = random_known_node();
       int ix, iy, iz;
       node_coordinates(index, ix, iy, iz);
-      if (profile == PROFILE_BOX && (ix > 6 || iy > 6 || iz > 6))
+      if (profile == PROFILE_BOX && (ix > box_first + 6 || iy > box_first + 6 || iz > box_first + 6))
         continue;
       if (find_probe(index, cluster))
         return index;
@@ -1428,7 +1436,7 @@ module scc_tb;
       int index = $urandom % GRID_NODES;
       int ix, iy, iz;
       node_coordinates(index, ix, iy, iz);
-      if (profile == PROFILE_BOX && (ix > 6 || iy > 6 || iz > 6))
+      if (profile == PROFILE_BOX && (ix > box_first + 6 || iy > box_first + 6 || iz > box_first + 6))
         continue;
       if (node_blocked[index] && !node_open(index))
         return index;

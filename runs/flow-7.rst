@@ -1,0 +1,109 @@
+Flow run flow-7
+===============
+
+Run ``flow-7`` tries the third fix of the ECO revision's setup miss at ss
+(design review row F4: -0.907 ns on the stall loop in run ``eco-4``). It
+starts from the base database of run ``signoff-9`` (commit 7cacbc7, base
+``6_final.odb``), copied into a scratch build beside a clone of commit
+1d28130 with the changed patches. ``make build/scc_eco/7_1_eco.odb
+ECO_THREADS=8`` ran the ECO's synthesis and first stage. The machine was
+shared with other runs, so the times are a guide.
+
+The cause
+---------
+
+The compare of run ``eco-4`` reads the port-1 pins of the eight banks,
+``stall ? replay : schedule``. The stall register selects every bank's
+replay multiplexer, so its worst path (``runs/eco-4/paths_scc_eco/``) starts
+at the stall register, spends 1.5 to 2.8 ns in the base's stall fan-out,
+then 2.4 ns in a detour of the base's route on bank 5's pin net, reaches the
+copied 8-to-1 multiplexers over up to 1.7 mm of wire, and returns to the
+stall register's own input. Sizing does not close it, and a compare beside
+each bank was over the limit of 150 added cells (``flow-6``, trial 21).
+
+The change
+----------
+
+The compare is made on the registers in front of the multiplexers, the
+read sequencer's ``read_addr`` and ``read_enable`` and each bank's replay
+registers, and the stall register selects the result. This is the same
+function, with the stall register at the last gate only. Each field of the
+selected bank's word is read from one of two banks, since the read schedule
+gives every bank the same x, y and z fields by bank bit, and every bank reads
+at the same edges (specification, *ECO revision*). ``eco/rtl.patch`` gives
+the bank's replay registers out on two new ports; the bank's logic is
+unchanged.
+
+Two forms were tried before this one and dropped:
+
+- The same select with the word of the selected bank taken by an 8-to-1
+  multiplexer from all eight banks: 94 copied gates, 108 buffers and 90
+  resized drivers at placement (over the limit of 150 added cells), with
+  replay-register wires of up to 2.0 mm. Its setup had no miss at the
+  repair's 0.1 ns margin and +0.36 ns worst.
+- The shared-field form written with a function and an assertion in
+  ``scc_stall``: synthesis then gave ``scc_addr_weight`` 9,517 or 9,485
+  cells instead of 9,607, so that the ECO copied over 4,000 cells of that
+  unit (505 changed register inputs). The names that the extra code adds
+  change the order in which Yosys hands the unit's cells to ABC. The patch
+  therefore adds only plain assignments; with it, every unit but
+  ``scc_stall`` has the base's cell count (``synth_cells.txt`` of both
+  builds compared).
+
+The replay register's instance name must stay the base's: with the register
+itself on the bank's output port, synthesis named it
+``replay_read$_SDFF_PN0_``, and the ECO took it for a new register (134
+copied gates). The patch drives the ports from the internal registers.
+
+ECO first stage
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (``flow/eco.tcl`` log)
+     - ``eco-4`` patch (``flow-6``, trial 22)
+     - Register compare (``flow-7``)
+   * - Changed register inputs
+     - 2
+     - 2
+   * - Copied gates
+     - 58
+     - 52
+   * - Slew repair: buffers, resized drivers
+     - 84, 89
+     - 20, 34
+   * - Setup repair at a 0.1 ns margin
+     - 2 endpoints from -3.243 ns, 3 buffers and 42 resized, -0.664 ns left
+     - none needed
+   * - Worst setup and hold at placement
+     - -0.66 ns, +0.08 ns
+     - +0.56 ns, +0.08 ns
+   * - Nets routed again, diodes on their global routes
+     - 363, 450
+     - 173, 15
+
+The ``flow-7`` figures after the route are not in this record yet.
+
+Function checks
+---------------
+
+``signoff run signoff/scc_eco.toml --only
+lock,design,bench,coverage,mutants -j 4`` (signoff 1.6d) ran on the patched
+sources:
+
+- With the shared-field form and the collision run on the small grid from
+  node 0 as before: lock, design, bench (15 of 15), coverage (3 of 3) and
+  mutants (2 of 2) passed, and the draw left a survivor in the new logic,
+  bit 2 of bank 1's replay address stuck at 0 in the x field's select. On
+  the small grid from node 0 every window stays within nodes 0 to 7, so bit
+  3 of each index, the top bit of each field of a bank's word, is always 0.
+- The collision run now uses the small grid from node 4 to 11
+  (``box_first`` in ``scc_tb``, 0 in every other run, whose draws of random
+  numbers are unchanged). On the same RTL the survivor was killed. The base
+  bench with the changed ``scc_tb`` passed lock, design, bench (13 of 13),
+  coverage and mutants.
+- Both draws, base and ECO, left two survivors in control logic outside the
+  ECO: the stall term of the front end's stage-3 clock gate (shown
+  unreachable in *Verification*, *Results*) and ``u_weight3d.rst_n_q`` stuck
+  at 1 in the reset of ``valid_b``, which is listed in *Verification*.

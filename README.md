@@ -50,6 +50,13 @@ the own clock tree targets (below).
   revision is run `eco-3` (+0.041 ns at ss), on commit 104e10f and the
   base database of run `signoff-5`, from a build folder that held earlier
   stages.
+- The ECO's compare is now made on the registers in front of the replay
+  multiplexers, and the stall register selects the result: the same
+  function, without the stall fan-out and the pins' detours in the loop
+  (*Space-charge corrector specification*, *ECO revision*). On
+  `signoff-9`'s base it copies 52 gates and adds 20 buffers, and has no
+  setup miss at placement, +0.56 ns worst (run `flow-7`, record
+  `runs/flow-7.rst`); it has not yet been routed to the end or signed off.
 - The ECO's first stage now gives the nets it routes again their diodes on
   the global routes, before their detailed route (`flow/antenna_unrouted.tcl`),
   and then repairs what is left in routed rounds (commit 817ffa7). In run
