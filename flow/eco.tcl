@@ -662,6 +662,21 @@ foreach net [$block getNets] {
     lappend held $net
 }
 puts "eco: [dict size $free] nets open to repair, [llength $held] held"
+# Base cells are neither resized nor moved here: repair buffers their open
+# nets instead. A resized base cell is legalised again, and its old
+# neighbours and every net on its pins are routed again. In run flow-7 the
+# replay registers of bank 2 became sdfxtp_4 and moved among the pin cells
+# of the macro field, and the ECO's detailed route stopped with DRT-1231
+# (no access point on the output of clkbuf_leaf_40_clk beside them).
+set new_names [dict create]
+foreach inst $new_cells { dict set new_names [$inst getName] 1 }
+set held_cells {}
+foreach inst [$block getInsts] {
+    if {[dict exists $new_names [$inst getName]] || [$inst isDoNotTouch]} continue
+    $inst setDoNotTouch 1
+    lappend held_cells $inst
+}
+puts "eco: [llength $new_cells] new cells open to repair, [llength $held_cells] base cells held"
 # Without a wire length limit, since on the 45 taps over 800 um a buffer
 # each would pass the limit of cells too; slew and capacitance still hold.
 estimate_parasitics -placement
@@ -674,6 +689,9 @@ repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -skip_buffer_removal
 foreach net $held {
     $net setDoNotTouch 0
+}
+foreach inst $held_cells {
+    $inst setDoNotTouch 0
 }
 set locked {}
 set repaired 0

@@ -83,7 +83,22 @@ ECO first stage
      - 363, 450
      - 173, 15
 
-The ``flow-7`` figures after the route are not in this record yet.
+The detailed route of this first stage stopped after 1 min 26 s of its first
+iteration with ``[ERROR DRT-1231] Pin clkbuf_leaf_40_clk/X does not have
+access point``. A copy of ``flow/eco.tcl`` that writes the database in
+place of the route (same inputs, 8 threads) showed the cause: the slew repair
+had resized three of bank 2's replay registers, the y field's taps, from
+sdfxtp_1 to sdfxtp_4 (``replay_addr[3]`` to ``[5]``), and legalisation moved
+``replay_addr[5]`` a row down. They sit among the pin cells of the macro
+field beside ``clkbuf_leaf_40_clk``, and every net on a resized cell's pins
+is routed again. The flow of commit 11c889a has this fault.
+
+``flow/eco.tcl`` now holds every base cell dont_touch while repair runs, so
+that repair sizes only new cells and buffers the open nets, and no base cell
+moves. The trial was started again with that change: ``make eco_signoff
+ECO_THREADS=4`` on the same build, for the ECO's first stage, its repair
+stage, the GDS, the recorded sign-off and the own checks. Its figures are
+not in this record yet.
 
 Function checks
 ---------------
