@@ -725,10 +725,11 @@ driver is nearest.
   the stall register. Slew, capacitance, setup and hold are therefore
   repaired on parasitics estimated from the placement, with every net but
   the new ones and the old ones that gained or lost a load held dont_touch,
-  and every base cell held too, so that repair sizes only new cells and
-  buffers the open nets (a resized base register moved among the pin cells
-  of the macro field, and the ECO's detailed route then stopped on a pin
-  without an access point, run flow-7),
+  and without a base register to resize: each new load more than 100 um
+  from a base register that drives it has a tap buffer of its own beside the
+  register (a resized base register moved among the pin cells of the macro
+  field, and the ECO's detailed route then stopped on a pin without an
+  access point, run flow-7),
   and without a wire length limit, so that the buffers stay within the limit
   of 150 added cells. Base buffers are never removed.
 - Only the changed nets are routed again. They take diodes on their global

@@ -463,6 +463,7 @@ foreach inst $locked {
 
 # Each old net is joined where the legal place of its new load is.
 set touched [dict create]
+set register_taps [dict create]
 foreach entry $old_pins {
     lassign $entry iterm net
     set inst [$iterm getInst]
@@ -472,7 +473,56 @@ foreach entry $old_pins {
     dict set touched [$copy getName] $copy
     puts $report [format "old net   %-50s %-40s %8.1f um" [$copy getName] "[$inst getName]/[[$iterm getMTerm] getName]" \
         [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+    set driver [driver_of $copy]
+    if {[[$iterm getMTerm] getName] ne "CLK" && $driver ne "" && ![[[$driver getInst] getMaster] isBlock]
+        && [[[$driver getInst] getMaster] findMTerm CLK] ne "NULL"
+        && $distance > 100 * [$block getDbUnitsPerMicron]} {
+        dict lappend register_taps [$copy getName] $iterm
+    }
 }
+
+# TAP BUFFERS
+# A new load far from a base register is driven by a buffer of its own beside
+# the register, so that the register's net gains only that buffer's input and
+# repair has no reason to resize the register. In run flow-7 repair resized
+# three of bank 2's replay registers for the new loads, legalisation moved
+# them among the pin cells of the macro field, and the ECO's detailed route
+# stopped with DRT-1231 (no access point on the output of clkbuf_leaf_40_clk
+# beside them).
+set tap_buffers {}
+foreach name [lsort [dict keys $register_taps]] {
+    set net [$block findNet $name]
+    set register [[driver_of $net] getInst]
+    set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_2] eco_tap_[llength $tap_buffers]]
+    set output [odb::dbNet_create $block eco_tap_net_[llength $tap_buffers]]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    foreach iterm [dict get $register_taps $name] {
+        $iterm connect $output
+    }
+    $buffer setLocation {*}[$register getLocation]
+    $buffer setPlacementStatus PLACED
+    lappend tap_buffers $buffer
+    lappend new_cells $buffer
+    lappend new_nets $output
+    dict set touched [$output getName] $output
+    puts $report [format "tap       %-50s %-40s %3d loads" $name [$buffer getName] [llength [dict get $register_taps $name]]]
+}
+if {[llength $tap_buffers]} {
+    global_connect
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $tap_buffers $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+puts "eco: [llength $tap_buffers] tap buffers beside base registers"
 
 # DEAD LOGIC
 # Old gates whose outputs no longer reach a load are removed, with the
@@ -662,21 +712,6 @@ foreach net [$block getNets] {
     lappend held $net
 }
 puts "eco: [dict size $free] nets open to repair, [llength $held] held"
-# Base cells are neither resized nor moved here: repair buffers their open
-# nets instead. A resized base cell is legalised again, and its old
-# neighbours and every net on its pins are routed again. In run flow-7 the
-# replay registers of bank 2 became sdfxtp_4 and moved among the pin cells
-# of the macro field, and the ECO's detailed route stopped with DRT-1231
-# (no access point on the output of clkbuf_leaf_40_clk beside them).
-set new_names [dict create]
-foreach inst $new_cells { dict set new_names [$inst getName] 1 }
-set held_cells {}
-foreach inst [$block getInsts] {
-    if {[dict exists $new_names [$inst getName]] || [$inst isDoNotTouch]} continue
-    $inst setDoNotTouch 1
-    lappend held_cells $inst
-}
-puts "eco: [llength $new_cells] new cells open to repair, [llength $held_cells] base cells held"
 # Without a wire length limit, since on the 45 taps over 800 um a buffer
 # each would pass the limit of cells too; slew and capacitance still hold.
 estimate_parasitics -placement
@@ -690,9 +725,21 @@ repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -skip_buffer_removal
 foreach net $held {
     $net setDoNotTouch 0
 }
-foreach inst $held_cells {
-    $inst setDoNotTouch 0
+# A base register that repair resized is named in the log: none should be,
+# since the far new loads have tap buffers. Holding the registers
+# dont_touch instead stops repair (RSZ-3009, insert_buffer on the output of
+# u_stall.load_q in run flow-7).
+set new_names [dict create]
+foreach inst $new_cells { dict set new_names [$inst getName] 1 }
+set resized_registers {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && ![dict exists $new_names $name] && [[$inst getMaster] findMTerm CLK] ne "NULL"
+        && [lindex [dict get $masters $name] 0] ne [[$inst getMaster] getName]} {
+        lappend resized_registers $name
+    }
 }
+puts "eco: [llength $resized_registers] base registers resized by repair [lrange $resized_registers 0 9]"
 set locked {}
 set repaired 0
 foreach inst [$block getInsts] {

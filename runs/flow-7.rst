@@ -93,32 +93,24 @@ sdfxtp_1 to sdfxtp_4 (``replay_addr[3]`` to ``[5]``), and legalisation moved
 field beside ``clkbuf_leaf_40_clk``, and every net on a resized cell's pins
 is routed again. The flow of commit 11c889a has this fault.
 
-``flow/eco.tcl`` now holds every base cell dont_touch while repair runs, so
-that repair sizes only new cells and buffers the open nets, and no base cell
-moves. The trial was started again with that change: ``make eco_signoff
-ECO_THREADS=4`` on the same build, for the ECO's first stage, its repair
-stage, the GDS, the recorded sign-off and the own checks. Its figures are
-not in this record yet.
+Two cures were tried on the same build with ``ECO_THREADS=4``:
 
-Function checks
----------------
+- Every base cell held dont_touch while repair runs: repair stopped with
+  ``RSZ-3006`` (no buffer in front of the loads of bank 1's
+  ``replay_addr[2]``, whose base load is then untouchable). Holding only the
+  base registers stopped it with ``RSZ-3009`` (no buffer on the output of
+  ``u_stall.load_q``).
+- Tap buffers: each new load more than 100 um from a base register that
+  drives it gets a buf_2 of its own beside the register, so that the
+  register's net gains only that buffer's input, and repair sizes and
+  buffers the new net. 35 tap buffers went in (one load each). Repair then
+  found 22 slew violations, resized 22 new cells and put 12 buffers on 20
+  nets, resized no base register, found no setup violation and repaired one
+  hold endpoint of the base by sizing; worst setup +0.56 ns and hold
+  +0.08 ns at placement. 171 nets are routed again, with 25 diodes on their
+  global routes. Cells added before the route: 52 copied, 35 tap buffers and
+  12 repair buffers.
 
-``signoff run signoff/scc_eco.toml --only
-lock,design,bench,coverage,mutants -j 4`` (signoff 1.6d) ran on the patched
-sources:
-
-- With the shared-field form and the collision run on the small grid from
-  node 0 as before: lock, design, bench (15 of 15), coverage (3 of 3) and
-  mutants (2 of 2) passed, and the draw left a survivor in the new logic,
-  bit 2 of bank 1's replay address stuck at 0 in the x field's select. On
-  the small grid from node 0 every window stays within nodes 0 to 7, so bit
-  3 of each index, the top bit of each field of a bank's word, is always 0.
-- The collision run now uses the small grid from node 4 to 11
-  (``box_first`` in ``scc_tb``, 0 in every other run, whose draws of random
-  numbers are unchanged). On the same RTL the survivor was killed. The base
-  bench with the changed ``scc_tb`` passed lock, design, bench (13 of 13),
-  coverage and mutants.
-- Both draws, base and ECO, left two survivors in control logic outside the
-  ECO: the stall term of the front end's stage-3 clock gate (shown
-  unreachable in *Verification*, *Results*) and ``u_weight3d.rst_n_q`` stuck
-  at 1 in the reset of ``valid_b``, which is listed in *Verification*.
+The trial goes on as ``make eco_signoff ECO_THREADS=4``: the route, the
+repair stage, the GDS, the recorded sign-off and the own checks. Its
+figures are not in this record yet.
