@@ -301,3 +301,13 @@ count of the kit's deck on the GDS.
      - 0 (trial 20)
      -
      - ``flow-6.rst``
+   * - ``flow-7``
+     - 1d28130 with the changes of 11c889a, 313e8c2 and 382a735
+     - ECO trials on ``signoff-9``'s base: the compare on the registers in front of the replay multiplexers, selected by the stall register (52 copied gates, no setup miss at placement); the ECO route stopped with DRT-1231 after repair resized replay registers among the macro field's pin cells; tap buffers beside base registers instead
+     - +0.56 (placement estimate, ss)
+     -
+     - +0.08 (placement estimate)
+     -
+     -
+     -
+     - ``flow-7.rst``

@@ -111,6 +111,10 @@ Two cures were tried on the same build with ``ECO_THREADS=4``:
   global routes. Cells added before the route: 52 copied, 35 tap buffers and
   12 repair buffers.
 
-The trial goes on as ``make eco_signoff ECO_THREADS=4``: the route, the
-repair stage, the GDS, the recorded sign-off and the own checks. Its
-figures are not in this record yet.
+The trial went on as ``make eco_signoff ECO_THREADS=4``. The first stage
+(``flow/eco.tcl`` of commit 382a735) took 58.9 min on 4 threads: its
+detailed route was done 24.3 min in, without DRT-1231, and three antenna
+rounds followed (7 nets, 1 net, then none, each one more detailed route).
+Its own count: 100 cells added, none moved, 6 removed, 168 nets routed again
+and 38 diodes added, no net over the antenna ratio (trial 22 of ``flow-6``,
+with the pin compare: 145 added, 37 moved, 360 nets, 536 diodes).
