@@ -584,7 +584,13 @@ review itself. The trials that followed are runs ``flow-3`` and
        diodes, and the repair stage 15.5 min with one route and no round
        (``eco-4``: 37.2 min, two), about 78 min to the ECO's final report
        against 3 h 09 min. The rounds after the first route still cost 12 to
-       13 min each; the flow of commit 817ffa7 is not yet signed off
+       13 min each. With the register compare and the tap buffers (run
+       ``eco-5``, 4 threads) the first stage took 58.9 min with three
+       detailed routes and the repair stage 22.5 min with one: 100 cells
+       added, 3 moved, 38 diodes, and 584 nets routed again by sign-off's
+       count (1,469 in ``eco-3``, 1,290 in ``eco-4``); signed off, SIGNOFF
+       PASS. Still open: two antenna rounds of a whole-block route each
+       remain (7 nets, then 1)
    * - F4
      - The ECO revision's setup margin at ss is +0.041 ns against +0.386 ns
        for the base, and ``runs/eco-3/`` holds no path report.
@@ -613,9 +619,15 @@ review itself. The trials that followed are runs ``flow-3`` and
        revision*). Run ``flow-7`` on ``signoff-9``'s base: 52 copied gates
        (58 before), 20 buffers and 34 resized drivers at placement (84 and
        89 before), no setup miss at the repair's 0.1 ns margin and +0.56 ns
-       worst at placement (-0.66 ns before), 173 nets routed again instead
-       of 363. The release run signs it off or not; until then the row
-       stands in ``signoff/pending``
+       worst at placement (-0.66 ns before). Repair then resized three of
+       bank 2's replay registers, which moved among the pin cells of the
+       macro field, and the ECO's route stopped with DRT-1231; a new load far
+       from a base register now has a tap buffer beside it, and no base
+       register is resized.
+       **Fixed** by run ``eco-5`` (commit 6c8491c, on ``signoff-9``'s base):
+       SIGNOFF PASS with 30 checks, setup at ss +0.448 ns (the base: +0.415
+       ns), tt +2.741 ns, ff +3.656 ns; the worst path at ss is the base's,
+       in a lane. The pending row is removed
    * - F5
      - Each revision needs a recorded sign-off run and a release run, one
        after the other.

@@ -547,10 +547,11 @@ result:
 
 .. code-block:: systemverilog
 
-   read_word   = {read_addr[{wb[2], 2'b00}][8:6], read_addr[{1'b0, wb[1], 1'b0}][5:3],
-                  read_addr[{2'b00, wb[0]}][2:0]};           // wb is write_bank
-   replay_word = {replay_addr[{wb[2], 2'b00}][8:6], replay_addr[{1'b0, wb[1], 1'b0}][5:3],
-                  replay_addr[{2'b00, wb[0]}][2:0]};
+   // wb is write_bank; the masks keep the z, y and x fields
+   read_word   = (read_addr[{wb[2], 2'b00}] & 9'h1c0) | (read_addr[{1'b0, wb[1], 1'b0}] & 9'h038)
+               | (read_addr[{2'b00, wb[0]}] & 9'h007);
+   replay_word = (replay_addr[{wb[2], 2'b00}] & 9'h1c0) | (replay_addr[{1'b0, wb[1], 1'b0}] & 9'h038)
+               | (replay_addr[{2'b00, wb[0]}] & 9'h007);
    read_hit    = read_enable[0] & (read_word == write_addr);
    replay_hit  = replay_read[0] & (replay_word == write_addr);
    collision   = write_valid & (stall_q ? replay_hit : read_hit);
@@ -572,6 +573,11 @@ module gives its replay registers out as ``replay_addr_q`` and
 ``replay_read_q``; nothing else in it changes. The ECO bench checks the stall
 after every collision of the behavioural model, which follows the pins
 (*Verification*, *ECO revision*).
+
+The fields are kept by masks of whole words rather than by part selects,
+because Icarus Verilog, which runs the four-state simulation, refuses a part
+select behind a variable index of a packed array; synthesis gives the same
+netlist for both forms (run eco-5).
 
 The term depends on these properties of the base design:
 

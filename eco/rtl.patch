@@ -121,10 +121,10 @@
 +    // schedule). Each field of the selected bank's address is therefore read
 +    // from one of two banks, and its read enable from bank 0, so that four
 +    // banks' registers are compared instead of eight.
-+    assign read_word   = {read_addr[{write_bank[2], 2'b00}][8:6], read_addr[{1'b0, write_bank[1], 1'b0}][5:3],
-+                          read_addr[{2'b00, write_bank[0]}][2:0]};
-+    assign replay_word = {replay_addr[{write_bank[2], 2'b00}][8:6], replay_addr[{1'b0, write_bank[1], 1'b0}][5:3],
-+                          replay_addr[{2'b00, write_bank[0]}][2:0]};
++    assign read_word   = (read_addr[{write_bank[2], 2'b00}] & 9'h1c0) | (read_addr[{1'b0, write_bank[1], 1'b0}] & 9'h038)
++                       | (read_addr[{2'b00, write_bank[0]}] & 9'h007);
++    assign replay_word = (replay_addr[{write_bank[2], 2'b00}] & 9'h1c0) | (replay_addr[{1'b0, write_bank[1], 1'b0}] & 9'h038)
++                       | (replay_addr[{2'b00, write_bank[0]}] & 9'h007);
 +    assign read_hit    = read_enable[0] & (read_word == write_addr);
 +    assign replay_hit  = replay_read[0] & (replay_word == write_addr);
 +    assign collision   = write_valid & (stall_q ? replay_hit : read_hit);

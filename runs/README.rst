@@ -303,7 +303,7 @@ count of the kit's deck on the GDS.
      - ``flow-6.rst``
    * - ``flow-7``
      - 1d28130 with the changes of 11c889a, 313e8c2 and 382a735
-     - ECO trials on ``signoff-9``'s base: the compare on the registers in front of the replay multiplexers, selected by the stall register (52 copied gates, no setup miss at placement); the ECO route stopped with DRT-1231 after repair resized replay registers among the macro field's pin cells; tap buffers beside base registers instead
+     - ECO trials on ``signoff-9``'s base: the compare on the registers in front of the replay multiplexers, selected by the stall register (52 copied gates, no setup miss at placement); the ECO route stopped with DRT-1231 after repair resized replay registers among the macro field's pin cells; tap buffers beside base registers instead, signed off as ``eco-5``
      - +0.56 (placement estimate, ss)
      -
      - +0.08 (placement estimate)
@@ -311,3 +311,23 @@ count of the kit's deck on the GDS.
      -
      -
      - ``flow-7.rst``
+   * - ``signoff-10``
+     - 11c889a, 382a735
+     - ``make signoff`` in clean clones, started twice and stopped by hand (at the base's global placement, and at its ``eco_timing`` stage); no release. The base rebuilt bit for bit as in ``signoff-9``
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``signoff-10.rst``
+   * - ``eco-5``
+     - 6c8491c
+     - ``make eco_signoff ECO_THREADS=4`` on a copy of ``signoff-9``'s base: register compare and tap buffers; SIGNOFF PASS ``scc_eco``, 30 checks; four-state simulation failed to compile, passing on the rewritten patch of the next commit
+     - +0.448 (sign-off, ss)
+     - 0
+     - +0.040 (ff, sign-off)
+     -
+     - 0
+     - 762,755
+     - ``eco-5.rst``

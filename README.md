@@ -20,12 +20,12 @@ Fill, taps and the power straps are left out.
 
 ## Status
 
-**No release has been made.** The base revision is signed off from a clean
-checkout of commit 7cacbc7, with its release bars. The ECO revision built on
-that base fails sign-off on setup at ss (run `eco-4`, -0.907 ns on its
-stall loop); its last SIGNOFF PASS is run `eco-3`, on an older base. No
-single `make signoff` has yet signed off both revisions. Both revisions miss
-the own clock tree targets (below).
+**No release has been made.** Both revisions are signed off, but not yet
+by one `make signoff`: the base from a clean checkout of commit 7cacbc7, with
+its release bars (run `signoff-9`), and the ECO revision on that base with
+the flow and patch of commit 6c8491c (run `eco-5`). The ECO's patch was
+rewritten after that run in a form that synthesises to the same netlist
+(below). Both revisions miss the own clock tree targets (below).
 
 - Base revision `scc`: run `signoff-9` (record `runs/signoff-9.rst`) is
   `make signoff` in a clean clone of commit 7cacbc7 beside the locked
@@ -34,55 +34,41 @@ the own clock tree targets (below).
   with 29 checks in the recorded run (`lock` among them) and SIGNOFF PASS
   with 30 checks in `signoff run --release`, which applies the release bars
   and compares its figures with `runs/signoff.csv`. The scan shift and
-  four-state simulations pass, and its hand-off views were built. The slew
-  of the nets that the global router takes far round the SRAM channels,
-  which failed `electrical` in run `signoff-8`, is repaired by a buffer at
-  the far point of such a route (`flow/detours.tcl`, run `flow-4`).
-- ECO revision `scc_eco`: run `eco-4` (record `runs/eco-4.rst`) finished
-  the ECO that `signoff-9` had left in its repair stage, on that run's base
-  and commit, and signed it off: SIGNOFF FAIL, 29 checks passed (`lock`
-  among them), `slack` failed. Setup at ss misses by 0.907 ns on the ECO's
-  stall loop: from the stall register through its fan-out to the replay
-  multiplexers of the banks, back across the macro field to the copied
-  multiplexers and compare, and up to the register again. The worst input
-  comes through a detour of the base's route (*Design review*, F4). The
-  item stands in `signoff/pending`. The last SIGNOFF PASS of the ECO
-  revision is run `eco-3` (+0.041 ns at ss), on commit 104e10f and the
-  base database of run `signoff-5`, from a build folder that held earlier
-  stages.
-- The ECO's compare is now made on the registers in front of the replay
-  multiplexers, and the stall register selects the result: the same
-  function, without the stall fan-out and the pins' detours in the loop
-  (*Space-charge corrector specification*, *ECO revision*). On
-  `signoff-9`'s base it copies 52 gates and adds 20 buffers, and has no
-  setup miss at placement, +0.56 ns worst (run `flow-7`, record
-  `runs/flow-7.rst`); it has not yet been routed to the end or signed off.
-- The ECO's first stage now gives the nets it routes again their diodes on
-  the global routes, before their detailed route (`flow/antenna_unrouted.tcl`),
-  and then repairs what is left in routed rounds (commit 817ffa7). In run
-  `flow-6`, trial 22, on `signoff-9`'s base and on 8 threads, it took 55.1
-  min with four detailed routes, against 144.1 min with five in
-  `signoff-9` on 6 threads, and its repair stage 15.5 min with one route:
-  about 78 min from the base's final database to the ECO's final report,
-  against 3 h 09 min, with the same setup at ss (-0.892 ns in the flow's
-  report) and no slew miss in it. Leaving the last diodes to the repair stage's
-  route (trial 20: 18.1 min) left 129 nets without wires for that stage's
-  extraction, and its sign-off then failed slew on three replay inverters'
-  nets; that form was dropped. The flow of commit 817ffa7 has not been
-  signed off.
+  four-state simulations pass, and its hand-off views were built. Run
+  `signoff-10` rebuilt the base of the present flow bit for bit (the same
+  MD5 sums up to `5_3_antennas.odb`) before it was stopped.
+- ECO revision `scc_eco`: run `eco-5` (record `runs/eco-5.rst`) is `make
+  eco_signoff` on a copy of `signoff-9`'s base build, in a clone of commit
+  6c8491c beside the locked limits: **SIGNOFF PASS, 30 checks** (`lock`
+  among them). Setup +0.448 / +2.741 / +3.656 ns and hold +0.341 / +0.089 /
+  +0.040 ns at ss / tt / ff; 100 cells added, 3 moved, 6 removed, 584 nets
+  routed again by sign-off's count. The worst path at ss is now the base's.
+  It is not a release run: the base stages came from another run.
+- What closed the ECO's setup (*Design review*, F4; run `flow-7`, record
+  `runs/flow-7.rst`): its compare is made on the registers in front of the
+  replay multiplexers, and the stall register selects the result, the same
+  function without the stall fan-out and the pins' detours in the loop
+  (run `eco-4` had -0.907 ns there); each field of the selected bank's
+  word is read from one of two banks (*Space-charge corrector
+  specification*, *ECO revision*); and a new load far from a base register
+  has a tap buffer beside it, since a resized replay register moved among
+  the macro field's pin cells and stopped the ECO's route with DRT-1231.
+- The four-state simulation of `eco-5` failed to compile: Icarus Verilog
+  refuses the patch's part select behind a variable index. The patch now
+  keeps the fields by masks; it synthesises to an ECO netlist byte for byte
+  equal to the signed-off one, and on it the four-state simulation passes
+  and the function checks of sign-off ran again (`runs/eco-5.rst`).
 - Release 1.0 and the `v1.0` tag wait for one `make signoff` that signs off
-  both revisions with their release bars. The ECO's setup at ss must pass
-  first. With the ECO's new antenna step, the whole run is estimated at
-  about 5 h against a budget of 4 h 30 min: 2 h 17 min for the base to
-  GDS, about 1 h 25 min for the ECO (78 min measured on 8 threads, where
-  the release run gives it 6), 73 min for its sign-off, whose DRC takes 70 of them, and
-  the own checks (`signoff-9`, `eco-4`, `flow-6`). The item stands in
-  `signoff/pending` as `release-1.0`.
+  both revisions with their release bars; it is to start in the first
+  minutes of a working period. With the measured stages (`signoff-9`,
+  `signoff-10`, `eco-5`) it is estimated at about 4 h 30 min to 4 h 45 min
+  against a budget of 4 h 30 min. The item stands in `signoff/pending` as
+  `release-1.0`.
 
 **Not met:** both revisions miss the own clock tree targets at ss (the
 base also at ff), and `make
-targets` fails on them (4 of 35 targets for the base in `signoff-9`, 3 of 37
-for the ECO revision in `eco-3`). Three attempts have missed them. They
+targets` fails on them (4 of 35 targets for the base in `signoff-9`, 4 of 37
+for the ECO revision in `eco-5`). Three attempts have missed them. They
 stand in `signoff/pending` and under *Closed and open*. They are the
 project's own targets, derived in the specification (*Clock trees*). No
 sign-off check fails on them, and setup and hold pass at every corner with
@@ -98,35 +84,32 @@ change. The ECO revision is a patch of that RTL (below).
 
 The base figures come from run `signoff-9`, one `make signoff` from an
 empty `build/` in a clean clone of commit 7cacbc7 (record
-`runs/signoff-9.rst`). The ECO figures come from run `eco-3`, on commit
-104e10f and the base database of run `signoff-5` (record `runs/eco-3.rst`).
-The figures are in `runs/signoff.csv` (the base's rows from `signoff-9`, the
-ECO's from `eco-3`). Run `eco-4` measured the ECO revision on the base of
-`signoff-9` (record `runs/eco-4.rst`): setup -0.907 / +2.732 / +3.650 ns and
-hold +0.346 / +0.089 / +0.039 ns at ss / tt / ff, 205.9 mW, 146 cells added,
-52 moved and 6 removed. It fails setup at ss, so the column keeps `eco-3`,
-the last run that signed the ECO revision off.
+`runs/signoff-9.rst`). The ECO figures come from run `eco-5`, commit
+6c8491c on `signoff-9`'s base (record `runs/eco-5.rst`, sign-off's
+`report.json`). `runs/signoff.csv` holds the base's rows from `signoff-9`
+and the ECO's from `eco-3`, the last recorded run in that file, since
+`eco-5`'s record was written in the clone where it ran.
 
-| Target | Specification | Base, `signoff-9` | ECO, `eco-3` |
+| Target | Specification | Base, `signoff-9` | ECO, `eco-5` |
 |---|---|---|---|
 | Throughput | 8 cycles a point, 10.02 M points/s | 8 cycles, 10.02 M points/s | 8 cycles without grid writes; 8.726 in a load whose every write meets a read |
 | Latency | at most 24 cycles | 24 cycles | 24 cycles |
-| Setup, func | 12.475 ns at ss_100C_1v60, 5% OCV, 0.37 ns uncertainty | +0.415 / +2.742 / +3.656 ns at ss / tt / ff | +0.041 / +3.101 / +4.111 ns |
-| Setup, shift | 50 ns | +19.221 ns at ss | +15.164 ns at ss |
-| Hold, both modes | met at ss, tt and ff | +0.342 / +0.100 / +0.046 ns | +0.346 / +0.082 / +0.025 ns |
+| Setup, func | 12.475 ns at ss_100C_1v60, 5% OCV, 0.37 ns uncertainty | +0.415 / +2.742 / +3.656 ns at ss / tt / ff | +0.448 / +2.741 / +3.656 ns |
+| Setup, shift | 50 ns | +19.221 ns at ss | +15.184 ns at ss |
+| Hold, both modes | met at ss, tt and ff | +0.342 / +0.100 / +0.046 ns | +0.341 / +0.089 / +0.040 ns |
 | Slew, capacitance, fanout | 1 ns; Liberty's limits | met (19 of 19 items) | met (19 of 19 items) |
-| Clock slew | 150 ps at tt | 121.58 ps, none over | 122.3 ps, none over |
+| Clock slew | 150 ps at tt | 121.58 ps, none over | 121.60 ps, none over |
 | Antennas | none | none | none |
-| Clock tree (own target) | insertion 5.5 / 2.2 ns, spread 0.7 / 0.3 ns at ss / ff | 4.617 to 5.569 ns, 0.951 ns at ss (**missed**); 0.338 ns at ff (**missed**) | 4.670 to 5.550 ns, 0.880 ns at ss (**missed**) |
-| Port-register skew (own target) | 0.37 ns | `pt_*` 0.435 ns at ss (**missed**) | `pt_*` 0.392 ns at ss (**missed**) |
-| ECO disturbance | at most 150 cells added, 300 moved | | 146 added, 61 moved, 6 removed (goals met) |
-| Size | about 38,000 cells (estimate; locked 76,000) | 67,413 cells at synthesis, 86,477 in the final database | 67,467 cells at synthesis, 89,167 placed |
+| Clock tree (own target) | insertion 5.5 / 2.2 ns, spread 0.7 / 0.3 ns at ss / ff | 4.617 to 5.569 ns, 0.951 ns at ss (**missed**); 0.338 ns at ff (**missed**) | 4.618 to 5.569 ns, 0.951 ns at ss (**missed**); 0.339 ns at ff (**missed**) |
+| Port-register skew (own target) | 0.37 ns | `pt_*` 0.435 ns at ss (**missed**) | `pt_*` 0.432 ns at ss (**missed**) |
+| ECO disturbance | at most 150 cells added, 300 moved | | 100 added, 3 moved, 6 removed, 5 resized (goals met) |
+| Size | about 38,000 cells (estimate; locked 76,000) | 67,413 cells at synthesis, 86,477 in the final database | 67,461 cells at synthesis, 86,609 placed |
 | Floorplan | 46%, 1.5:1, taller than wide | 46.0% at the floorplan, core 2020.78 x 3030.08 um, die 6.229 mm2 | same outline (frozen) |
-| IR drop | 3% per rail | 0.062% (1.11 mV) | 0.06% (1.1 mV) |
-| Power | no limit | 204.9 mW on the workload, 99.7 mW of it SRAMs | 204.2 mW |
+| IR drop | 3% per rail | 0.062% (1.11 mV) | 0.062% (1.11 mV) |
+| Power | no limit | 204.9 mW on the workload, 99.7 mW of it SRAMs | 205.1 mW |
 | DRC, LVS | clean | 0, clean | 0, clean |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 100%, 100%; 100% and 100% | 100%, 100%; 100% and 95% |
-| Own checks | scan shift, four-state, targets | pass (6,204 flops), pass, 4 of 35 targets missed | pass (6,207 flops), pass, 3 of 37 targets missed |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 100%, 100%; 100% and 100% | 100%, 100%; 100% and 100% |
+| Own checks | scan shift, four-state, targets | pass (6,204 flops), pass, 4 of 35 targets missed | pass (6,207 flops); failed to compile, pass on the rewritten patch; 4 of 37 targets missed |
 
 ## Closed and open
 
@@ -151,8 +134,9 @@ Closed:
   SIGNOFF PASS with the release bars, 30 checks. Setup and hold pass in
   both modes at every corner. Slew, capacitance and fanout pass, and so do
   clock slew, antennas, DRC, LVS, IR drop and power.
-- ECO revision: SIGNOFF PASS in run `eco-3`, 30 checks, with 146 cells
-  added and 61 moved, and `signoff run --release` passing 31 checks.
+- ECO revision: SIGNOFF PASS in run `eco-5`, 30 checks, on `signoff-9`'s
+  base, with 100 cells added and 3 moved (its last release run is that of
+  `eco-3`, 31 checks, on an older base and patch).
 - Hand-off views of both revisions, built by `make views` and `make
   eco_views` in the build of runs `signoff-5` and `eco-3`. Runs `signoff-6`
   and `signoff-9` built the base revision's views again (GDS, LEF, Liberty at three corners,
@@ -174,24 +158,25 @@ Open:
   spread is 0.951 ns at ss against 0.7 ns and 0.338 ns at ff against 0.3
   ns, and the `pt_*` port registers are 0.435 ns apart against the
   project's 0.37 ns (run `signoff-9`, `make targets`, 4 of 35 targets
-  missed; the ECO revision of run `eco-3` reads 4.670 to 5.550 ns, 0.880 ns
-  and 0.392 ns). Three attempts have missed these targets: the stock
+  missed; the ECO revision of run `eco-5` reads 4.618 to 5.569 ns, 0.951 ns,
+  0.339 ns and 0.432 ns). Three attempts have missed these targets: the stock
   balance (`signoff-2`); gate copies per tile, clock nets on met3 and met4
   and a lower balance target (`signoff-3`); and clock nets split by
   estimated slew (`signoff-4` to `signoff-6`). The balance acts on
   placement estimates, and the spread grows after routing. No stage
   balances the routed tree. Both rows stand in `signoff/pending`. Setup and
   hold pass at every corner with these trees.
-- The ECO revision fails setup at ss on the base of `signoff-9` by 0.907
-  ns (run `eco-4`; *Design review*, F4; `signoff/pending`). Sizing cannot
-  close it, and a compare beside each bank needs more than the 150 added
-  cells that the ECO may have (run `flow-6`, trial 21).
-- Release 1.0: no `make signoff` from an empty `build/` has completed both
+- Release 1.0: no `make signoff` from an empty `build/` has signed off both
   revisions in one run. Run `signoff-9` signed off the base and was stopped
-  in the ECO's repair stage. With the ECO's antenna step of `flow-6` the
-  whole run is estimated at about 5 h against a budget of 4 h 30
-  min, the ECO's sign-off (73 min, most of it DRC) being the largest part
-  after the base (`signoff/pending`, `release-1.0`; *Design review*, F3).
+  in the ECO's repair stage; run `signoff-10` was started twice, late in a
+  working period, and stopped both times (`runs/signoff-10.rst`). The whole
+  run is estimated at about 4 h 30 min to 4 h 45 min against a budget of 4 h
+  30 min, the ECO's two antenna rounds and its sign-off's DRC being the
+  largest parts after the base (`signoff/pending`, `release-1.0`; *Design
+  review*, F3).
+- The ECO revision's four-state simulation passes only on the rewritten
+  patch, which has not had a whole sign-off of its own; its netlist is
+  byte for byte the one that `eco-5` signed off.
 - The global router's detours round the SRAMs are repaired by buffers, not
   removed (*Design review*, F7, run `flow-5`). At tt and ff the base's worst
   setup path is bank 0's read into `read_data[14]` through twelve wire
@@ -207,19 +192,19 @@ testbench patch `eco/tb.patch`, which make applies to a copy under
 which change the routed base database. The frozen design's RTL, testbench and
 scripts are unchanged, so `make` still builds the base revision.
 
-Run `eco-3` (record `runs/eco-3.rst`) signs off the ECO revision on the base
-database of `signoff-5`. The script `flow/eco.tcl` copies the 58 changed
+Run `eco-5` (record `runs/eco-5.rst`) signs off the ECO revision on the base
+database of `signoff-9`. The script `flow/eco.tcl` copies the 52 changed
 gates and the three `write_bank` registers. The registers are made as scan
-twins and stitched into existing chains, so the chains hold 6,207 flops. It
-repairs the new nets on estimated parasitics and routes only the touched
-nets. `flow/eco_repair.tcl` then resizes drivers on the extracted routing,
-with no cell added. Sign-off proves the ECO netlist equivalent to the
+twins and stitched into existing chains, so the chains hold 6,207 flops. A
+new load more than 100 um from a base register gets a tap buffer beside it
+(35), repair works on the new nets on estimated parasitics, and only the
+touched nets are routed again. `flow/eco_repair.tcl` then resizes drivers
+on the extracted routing. Sign-off proves the ECO netlist equivalent to the
 patched RTL. It finds ports, pins, outline, the clock tree and met5 as the
-base built them, and it counts 146 cells added and 61 moved, against limits
+base built them, and it counts 100 cells added and 3 moved, against limits
 of 150 and 300. The target script compares the macros and the met1 and met4
 grid with the base and finds them unchanged. The ECO bench passes 15 of 15
-runs, with 100% coverage. The earlier ECO runs are `eco-0`, `eco-1` and
-`eco-2`.
+runs, with 100% coverage. The earlier ECO runs are `eco-0` to `eco-4`.
 
 ## Tools
 
@@ -288,7 +273,9 @@ took 2 h 17 min from synthesis to GDS in run `signoff-9`
 most of it DRC. The ECO's first stage ran for 2 h 28 min in `signoff-9`,
 beside them, most of it in five detailed routes for its antenna rounds. With
 its diodes on the global routes it took 55.1 min on 8 threads in run
-`flow-6` (trial 22), with four.
+`flow-6` (trial 22), with four, and with the register compare and tap
+buffers 58.9 min on 4 threads with three, plus 22.5 min for the repair
+stage and 51 min for its sign-off (run `eco-5`).
 
 ## Layout of the repository
 
