@@ -464,7 +464,11 @@ a bank's word is always 0 in the reads that the writes meet. ``collision``
 now runs on the small grid from node 4 to 11 on each axis (``box_first`` in
 ``scc_tb``; 0, and the same random draws as before, in every other run), and
 on the same RTL the survivor was killed. The bad-input builds below were not
-built again for the register compare.
+built again for the register compare. Run eco-5 signed the ECO revision off
+with this bench (bench 15 of 15, coverage 100% of lines and branches,
+mutants 100% and 100% of control); on the patch that keeps the fields by
+masks, the function checks ran again and passed, and the four-state
+simulation, which had failed to compile on the part selects, passes.
 
 The survivor of the earlier default draw leaves the replay read bit of bank 2
 without its reset (``rst_n_q`` stuck at 1). The stale bit outlives the reset

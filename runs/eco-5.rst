@@ -68,7 +68,13 @@ Own checks
   stages keep their inputs. On that patch the four-state simulation and
   ``signoff run --only lock,design,bench,coverage,mutants,equiv,rtl`` ran
   again: the four-state simulation passes, every control output known at all
-  1,519 samples after the resets (33 writes and 6 reads).
+  1,519 samples after the resets (33 writes and 6 reads), and lock, design,
+  equiv (6 of 6), bench (15 of 15), coverage (3 of 3), mutants (2 of 2) and
+  rtl (7 of 7) pass. That draw of mutants names two survivors in control
+  logic outside the ECO, both shown unreachable in *Verification*,
+  *Results*: the stall term of the front end's stage-3 clock gate and
+  ``u_weight3d.rst_n_q`` stuck at 1. ``gatesim`` and the physical checks
+  were not run again; their netlist and database are unchanged.
 - ``make targets``: 4 of 37 missed, the clock targets: ``pt_*`` skew
   0.432 ns at ss, insertion 4.618 to 5.569 ns and spread 0.951 ns at ss,
   spread 0.339 ns at ff.

@@ -118,3 +118,7 @@ rounds followed (7 nets, 1 net, then none, each one more detailed route).
 Its own count: 100 cells added, none moved, 6 removed, 168 nets routed again
 and 38 diodes added, no net over the antenna ratio (trial 22 of ``flow-6``,
 with the pin compare: 145 added, 37 moved, 360 nets, 536 diodes).
+
+The repair stage, the GDS and the sign-off of this trial are run ``eco-5``
+(record ``runs/eco-5.rst``): SIGNOFF PASS with 30 checks, setup +0.448 ns at
+ss.
