@@ -149,7 +149,8 @@ Closed:
   9933248 and 10 min 34 s on commit 2b2240c, each beside a run of the flow
   (4 passed, 0 failed; on 3e1940a `lock` did not apply, since that clone
   did not lie beside the locked limits), and in 5 min 49 s on commit
-  f2f41e3 alone on the earlier machine.
+  f2f41e3 alone on the earlier machine. On commit c09fcc1 it ran in 12 min
+  48 s (4 passed, 0 failed, 8 threads, beside the ECO's function checks).
 
 Open:
 
