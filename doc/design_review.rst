@@ -590,7 +590,10 @@ review itself. The trials that followed are runs ``flow-3`` and
        added, 3 moved, 38 diodes, and 584 nets routed again by sign-off's
        count (1,469 in ``eco-3``, 1,290 in ``eco-4``); signed off, SIGNOFF
        PASS. Still open: two antenna rounds of a whole-block route each
-       remain (7 nets, then 1)
+       remain (7 nets, then 1); in release 1.0 (run ``signoff-11``, 6
+       threads) the first stage took 56.5 min, 34.6 min of it after its
+       route, and the whole ``make signoff`` 5 h 01 min 36 s against 4 h
+       30 min
    * - F4
      - The ECO revision's setup margin at ss is +0.041 ns against +0.386 ns
        for the base, and ``runs/eco-3/`` holds no path report.

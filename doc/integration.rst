@@ -16,8 +16,11 @@ that database (see *Hand-off views*). The ECO revision passes sign-off in run ec
 *Revisions*). Run signoff-6, ``make signoff`` from an empty ``build/`` on
 commit 2b2240c, rebuilt the base revision and gave the same picture, flow
 reports and sign-off figures as signoff-5, and run signoff-7 on commit
-737d644 rebuilt the same base database up to its GDS. No release has been
-made yet, so these views are not those of a release.
+737d644 rebuilt the same base database up to its GDS. Release 1.0 (commit
+f9388f6, run signoff-11) built the views of both revisions from databases
+of a later flow; its sign-off figures are in the README and in the run's
+record. The figures of this document were not read again against release
+1.0's databases and stay those of signoff-5 and eco-3.
 
 Pins
 ----

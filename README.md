@@ -12,7 +12,9 @@ of the space-charge corrector*, *Integration of the space-charge corrector*,
 
 ![routed block](runs/signoff-9/layout.png)
 
-The picture is the routed base revision of run `signoff-9`. The macros sit in
+The picture is the routed base revision of release 1.0 (run `signoff-11`;
+`make final_png` on its database gives this picture of run `signoff-9` byte
+for byte, since the database is the same). The macros sit in
 the north, with their read edges in red and the pin cells in yellow. The logic
 band fills the south and the central channel between the macro columns, with
 cells in blue and registers in orange. The signal routing is drawn faintly.
@@ -20,55 +22,35 @@ Fill, taps and the power straps are left out.
 
 ## Status
 
-**No release has been made.** Both revisions are signed off, but not yet
-by one `make signoff`: the base from a clean checkout of commit 7cacbc7, with
-its release bars (run `signoff-9`), and the ECO revision on that base with
-the flow and patch of commit 6c8491c (run `eco-5`). The ECO's patch was
-rewritten after that run in a form that synthesises to the same netlist
-(below). Both revisions miss the own clock tree targets (below).
+**Release 1.0 is commit f9388f6, tagged `v1.0`.** Run `signoff-11` (record
+`runs/signoff-11.rst`) is one `make signoff` in a clean clone of that commit
+beside the locked limits, started with an empty `build/`. It built the base
+from synthesis to GDS, built the ECO revision on that base, and signed off
+both, each in a recorded run and in a release run with the release bars:
 
-- Base revision `scc`: run `signoff-9` (record `runs/signoff-9.rst`) is
-  `make signoff` in a clean clone of commit 7cacbc7 beside the locked
-  limits, with an empty `build/`. It built the base from synthesis to GDS in
-  2 h 17 min with four detailed routes, and signed it off: SIGNOFF PASS
-  with 29 checks in the recorded run (`lock` among them) and SIGNOFF PASS
-  with 30 checks in `signoff run --release`, which applies the release bars
-  and compares its figures with `runs/signoff.csv`. The scan shift and
-  four-state simulations pass, and its hand-off views were built. Run
-  `signoff-10` rebuilt the base of the present flow bit for bit (the same
-  MD5 sums up to `5_3_antennas.odb`) before it was stopped.
-- ECO revision `scc_eco`: run `eco-5` (record `runs/eco-5.rst`) is `make
-  eco_signoff` on a copy of `signoff-9`'s base build, in a clone of commit
-  6c8491c beside the locked limits: **SIGNOFF PASS, 30 checks** (`lock`
-  among them). Setup +0.448 / +2.741 / +3.656 ns and hold +0.341 / +0.089 /
-  +0.040 ns at ss / tt / ff; 100 cells added, 3 moved, 6 removed, 584 nets
-  routed again by sign-off's count. The worst path at ss is now the base's.
-  It is not a release run: the base stages came from another run.
-- What closed the ECO's setup (*Design review*, F4; run `flow-7`, record
-  `runs/flow-7.rst`): its compare is made on the registers in front of the
-  replay multiplexers, and the stall register selects the result, the same
-  function without the stall fan-out and the pins' detours in the loop
-  (run `eco-4` had -0.907 ns there); each field of the selected bank's
-  word is read from one of two banks (*Space-charge corrector
-  specification*, *ECO revision*); and a new load far from a base register
-  has a tap buffer beside it, since a resized replay register moved among
-  the macro field's pin cells and stopped the ECO's route with DRT-1231.
-- The four-state simulation of `eco-5` failed to compile: Icarus Verilog
-  refuses the patch's part select behind a variable index. The patch now
-  keeps the fields by masks; it synthesises to an ECO netlist byte for byte
-  equal to the signed-off one, and on it the four-state simulation passes
-  and the function checks of sign-off ran again (`runs/eco-5.rst`).
-- Release 1.0 and the `v1.0` tag wait for one `make signoff` that signs off
-  both revisions with their release bars; it is to start in the first
-  minutes of a working period. With the measured stages (`signoff-9`,
-  `signoff-10`, `eco-5`) it is estimated at about 4 h 30 min to 4 h 45 min
-  against a budget of 4 h 30 min. The item stands in `signoff/pending` as
-  `release-1.0`.
+- Base revision `scc`: **SIGNOFF PASS**, 29 checks recorded (`lock` among
+  them) and 30 with the release bars.
+- ECO revision `scc_eco`: **SIGNOFF PASS**, 30 checks recorded and 31 with
+  the release bars; 100 cells added, 3 moved, 6 removed, 5 resized and 584
+  nets routed again against the base.
+- Own checks: the scan shift and four-state simulations pass on both
+  revisions; `make targets` misses the four clock targets on each (below),
+  so `make signoff` ends with status 2 for that check alone.
+- The hand-off views of both revisions were built.
+- Run time: 5 h 01 min 36 s against a budget of 4 h 30 min, **missed**; the
+  base to GDS took 2 h 07 min against 2 h 15 min. The ECO's build after the
+  base (1 h 37 min, with two antenna rounds of a whole-block route each) and
+  the DRC of its sign-off (70 to 75 min) set the rest. The item stands in
+  `signoff/pending` as `release-run-time`.
 
-**Not met:** both revisions miss the own clock tree targets at ss (the
-base also at ff), and `make
-targets` fails on them (4 of 35 targets for the base in `signoff-9`, 4 of 37
-for the ECO revision in `eco-5`). Three attempts have missed them. They
+The base and ECO databases of this run are byte for byte those of runs
+`signoff-9` and `eco-5`, so the figures of those records hold for release
+1.0 as well.
+
+**Not met:** the run-time budget (above), and the own clock tree targets,
+which both revisions miss at ss and at ff; `make
+targets` fails on them (4 of 35 targets for the base and 4 of 37 for the
+ECO revision in `signoff-11`). Three attempts have missed them. They
 stand in `signoff/pending` and under *Closed and open*. They are the
 project's own targets, derived in the specification (*Clock trees*). No
 sign-off check fails on them, and setup and hold pass at every corner with
@@ -82,20 +64,17 @@ change. The ECO revision is a patch of that RTL (below).
 
 ### Targets against measured results
 
-The base figures come from run `signoff-9`, one `make signoff` from an
-empty `build/` in a clean clone of commit 7cacbc7 (record
-`runs/signoff-9.rst`). The ECO figures come from run `eco-5`, commit
-6c8491c on `signoff-9`'s base (record `runs/eco-5.rst`, sign-off's
-`report.json`). `runs/signoff.csv` holds the base's rows from `signoff-9`
-and the ECO's from `eco-3`, the last recorded run in that file, since
-`eco-5`'s record was written in the clone where it ran.
+All figures come from run `signoff-11`, release 1.0, one `make signoff`
+from an empty `build/` in a clean clone of commit f9388f6 (record
+`runs/signoff-11.rst`, sign-off's `report.json` of each revision, `make
+targets`). `runs/signoff.csv` holds both revisions' rows from that run.
 
-| Target | Specification | Base, `signoff-9` | ECO, `eco-5` |
+| Target | Specification | Base, `signoff-11` | ECO, `signoff-11` |
 |---|---|---|---|
 | Throughput | 8 cycles a point, 10.02 M points/s | 8 cycles, 10.02 M points/s | 8 cycles without grid writes; 8.726 in a load whose every write meets a read |
 | Latency | at most 24 cycles | 24 cycles | 24 cycles |
 | Setup, func | 12.475 ns at ss_100C_1v60, 5% OCV, 0.37 ns uncertainty | +0.415 / +2.742 / +3.656 ns at ss / tt / ff | +0.448 / +2.741 / +3.656 ns |
-| Setup, shift | 50 ns | +19.221 ns at ss | +15.184 ns at ss |
+| Setup, shift | 50 ns | +15.188 ns at ss | +15.184 ns at ss |
 | Hold, both modes | met at ss, tt and ff | +0.342 / +0.100 / +0.046 ns | +0.341 / +0.089 / +0.040 ns |
 | Slew, capacitance, fanout | 1 ns; Liberty's limits | met (19 of 19 items) | met (19 of 19 items) |
 | Clock slew | 150 ps at tt | 121.58 ps, none over | 121.60 ps, none over |
@@ -108,8 +87,9 @@ and the ECO's from `eco-3`, the last recorded run in that file, since
 | IR drop | 3% per rail | 0.062% (1.11 mV) | 0.062% (1.11 mV) |
 | Power | no limit | 204.9 mW on the workload, 99.7 mW of it SRAMs | 205.1 mW |
 | DRC, LVS | clean | 0, clean | 0, clean |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 100%, 100%; 100% and 100% | 100%, 100%; 100% and 100% |
-| Own checks | scan shift, four-state, targets | pass (6,204 flops), pass, 4 of 35 targets missed | pass (6,207 flops); failed to compile, pass on the rewritten patch; 4 of 37 targets missed |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 100%, 100%; 100% and 90% (control) | 100%, 100%; 100% and 90% (control) |
+| Own checks | scan shift, four-state, targets | pass (6,204 flops), pass, 4 of 35 targets missed | pass (6,207 flops), pass, 4 of 37 targets missed |
+| Run time of `make signoff` | 4 h 30 min (base to GDS 2 h 15 min) | 5 h 01 min 36 s for both revisions (**missed**); base to GDS 2 h 07 min | |
 
 ## Closed and open
 
@@ -130,16 +110,19 @@ Closed:
   buffer fallback and diodes under long wires; a timing ECO on the routed
   block that repairs on the extracted parasitics and routes once; fill and
   GDS.
-- Base revision: SIGNOFF PASS in run `signoff-9`, 29 checks with `lock`, and
+- Release 1.0 (commit f9388f6, tag `v1.0`): one `make signoff` from an
+  empty `build/` signed off both revisions with their release bars (run
+  `signoff-11`).
+- Base revision: SIGNOFF PASS in run `signoff-11`, 29 checks with `lock`, and
   SIGNOFF PASS with the release bars, 30 checks. Setup and hold pass in
   both modes at every corner. Slew, capacitance and fanout pass, and so do
   clock slew, antennas, DRC, LVS, IR drop and power.
-- ECO revision: SIGNOFF PASS in run `eco-5`, 30 checks, on `signoff-9`'s
-  base, with 100 cells added and 3 moved (its last release run is that of
-  `eco-3`, 31 checks, on an older base and patch).
+- ECO revision: SIGNOFF PASS in run `signoff-11`, 30 checks, and SIGNOFF
+  PASS with the release bars, 31 checks, with 100 cells added and 3 moved.
 - Hand-off views of both revisions, built by `make views` and `make
   eco_views` in the build of runs `signoff-5` and `eco-3`. Runs `signoff-6`
-  and `signoff-9` built the base revision's views again (GDS, LEF, Liberty at three corners,
+  and `signoff-9` built the base revision's views again, and run
+  `signoff-11` built the views of both revisions (GDS, LEF, Liberty at three corners,
   netlists, SPEF at three corners, SDC of both modes).
 - The own checks: scan shift simulation through every chain and the
   four-state reset simulation pass on both revisions (*Verification*, *Own
@@ -158,8 +141,8 @@ Open:
   Insertion at ss runs from 4.617 to 5.569 ns against at most 5.5 ns, the
   spread is 0.951 ns at ss against 0.7 ns and 0.338 ns at ff against 0.3
   ns, and the `pt_*` port registers are 0.435 ns apart against the
-  project's 0.37 ns (run `signoff-9`, `make targets`, 4 of 35 targets
-  missed; the ECO revision of run `eco-5` reads 4.618 to 5.569 ns, 0.951 ns,
+  project's 0.37 ns (run `signoff-11`, `make targets`, 4 of 35 targets
+  missed; its ECO revision reads 4.618 to 5.569 ns, 0.951 ns,
   0.339 ns and 0.432 ns). Three attempts have missed these targets: the stock
   balance (`signoff-2`); gate copies per tile, clock nets on met3 and met4
   and a lower balance target (`signoff-3`); and clock nets split by
@@ -167,17 +150,14 @@ Open:
   placement estimates, and the spread grows after routing. No stage
   balances the routed tree. Both rows stand in `signoff/pending`. Setup and
   hold pass at every corner with these trees.
-- Release 1.0: no `make signoff` from an empty `build/` has signed off both
-  revisions in one run. Run `signoff-9` signed off the base and was stopped
-  in the ECO's repair stage; run `signoff-10` was started twice, late in a
-  working period, and stopped both times (`runs/signoff-10.rst`). The whole
-  run is estimated at about 4 h 30 min to 4 h 45 min against a budget of 4 h
-  30 min, the ECO's two antenna rounds and its sign-off's DRC being the
-  largest parts after the base (`signoff/pending`, `release-1.0`; *Design
-  review*, F3).
-- The ECO revision's four-state simulation passes only on the rewritten
-  patch, which has not had a whole sign-off of its own; its netlist is
-  byte for byte the one that `eco-5` signed off.
+- The run time of `make signoff`: 5 h 01 min 36 s in run `signoff-11`
+  against a budget of 4 h 30 min. Four runs have missed it, each after a
+  different change to the flow (`signoff-7`, `signoff-8`, `signoff-9`,
+  `signoff-11`). What limits it: the ECO revision's build after the base's
+  GDS (1 h 37 min; its first stage's two antenna rounds are each a
+  whole-block detailed route, *Design review*, F3) and the DRC of its
+  sign-off (70 to 75 min, on the critical path since it cannot start before
+  the ECO's GDS). It stands in `signoff/pending` as `release-run-time`.
 - The global router's detours round the SRAMs are repaired by buffers, not
   removed (*Design review*, F7, run `flow-5`). At tt and ff the base's worst
   setup path is bank 0's read into `read_data[14]` through twelve wire
@@ -193,8 +173,10 @@ testbench patch `eco/tb.patch`, which make applies to a copy under
 which change the routed base database. The frozen design's RTL, testbench and
 scripts are unchanged, so `make` still builds the base revision.
 
-Run `eco-5` (record `runs/eco-5.rst`) signs off the ECO revision on the base
-database of `signoff-9`. The script `flow/eco.tcl` copies the 52 changed
+Release 1.0 (run `signoff-11`) signs off the ECO revision on its own base
+build; its database is byte for byte that of run `eco-5` (record
+`runs/eco-5.rst`), which signed it off first on the base database of
+`signoff-9`. The script `flow/eco.tcl` copies the 52 changed
 gates and the three `write_bank` registers. The registers are made as scan
 twins and stitched into existing chains, so the chains hold 6,207 flops. A
 new load more than 100 um from a base register gets a tap buffer beside it
@@ -267,16 +249,13 @@ which run beside the base's sign-off. Runs repeat exactly at a fixed count.
 Stages record it, so use one count throughout. The sign-off runs take `-j
 SIGNOFF_JOBS` (5) for the recorded runs and `-j RELEASE_JOBS` (4) for the
 release runs, so that the two runs of the base and the ECO's sessions fill
-the 15 cores. On the machine of runs `signoff-6` to `signoff-9`, the base
-took 2 h 17 min from synthesis to GDS in run `signoff-9`
-(`runs/signoff-9/stages.txt`), against 5 h 06 min with the flow of
-`signoff-7`. The base's two sign-off runs then took 70 and 79 minutes,
-most of it DRC. The ECO's first stage ran for 2 h 28 min in `signoff-9`,
-beside them, most of it in five detailed routes for its antenna rounds. With
-its diodes on the global routes it took 55.1 min on 8 threads in run
-`flow-6` (trial 22), with four, and with the register compare and tap
-buffers 58.9 min on 4 threads with three, plus 22.5 min for the repair
-stage and 51 min for its sign-off (run `eco-5`).
+the 15 cores. On the machine of runs `signoff-6` to `signoff-11`, run
+`signoff-11` (`runs/signoff-11/stages.txt`) took 2 h 07 min for the base
+from synthesis to GDS (5 h 06 min with the flow of `signoff-7`). Then, side
+by side, the base's two sign-off runs took 77 min each, most of it DRC,
+while the ECO's first stage took 61 min with three detailed routes, its
+repair stage 29 min and its report and GDS 7 min; the ECO's two sign-off
+runs took 70 and 76 min, and the whole run 5 h 01 min 36 s.
 
 ## Layout of the repository
 
