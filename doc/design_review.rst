@@ -640,7 +640,9 @@ review itself. The trials that followed are runs ``flow-3`` and
        ``make signoff`` runs both of each revision side by side (``-j 5`` and
        ``-j 4``), the ECO's sessions on 6 threads, and the base build on 12.
      - ``signoff-8``; ``signoff-9``: the base's two runs ended 70 and 79
-       minutes after its GDS, side by side with the ECO's first stage
+       minutes after its GDS, side by side with the ECO's first stage;
+       ``signoff-11`` (release 1.0): the base's two runs 77 min each, the
+       ECO's 70 and 76 min, all four SIGNOFF PASS
    * - F6
      - The reset stage's closing note still said that its timing,
        equivalence, gate-level and scan shift simulation were not run, and
