@@ -133,7 +133,9 @@ Closed:
   (4 passed, 0 failed; on 3e1940a `lock` did not apply, since that clone
   did not lie beside the locked limits), and in 5 min 49 s on commit
   f2f41e3 alone on the earlier machine. On commit c09fcc1 it ran in 12 min
-  48 s (4 passed, 0 failed, 8 threads, beside the ECO's function checks).
+  48 s (4 passed, 0 failed, 8 threads, beside the ECO's function checks),
+  and on commit 3962978, the record of release 1.0, in 8 min 52 s (4
+  passed, 0 failed, 8 threads, alone).
 
 Open:
 
