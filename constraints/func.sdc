@@ -30,9 +30,13 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 [all_inputs]
 set_load 0.010 [all_outputs]
 
 # SLEW LIMIT
-# This limit also stands on the SRAM address and mask pins wherever their
-# Liberty limit of 0.04 ns is set aside for a pin that no cell can meet.
 set_max_transition 1.0 [current_design]
+# The SRAM view limits its address and mask pins to 0.04 ns, which no
+# sky130_fd_sc_hd driver meets at ss_100C_1v60: the clkinv_16 fixed at each
+# pin and driven by a buf_12 reaches 0.040 to 0.043 ns (sign-off electrical
+# check of run signoff-2). These pins are held to that best figure with 2 ps
+# of margin.
+set_max_transition 0.045 [get_pins {g_bank*.u_bank.u_sram/addr0* g_bank*.u_bank.u_sram/addr1* g_bank*.u_bank.u_sram/wmask0*}]
 
 # PORT DELAYS
 source /opt/signoff/sdc.tcl
