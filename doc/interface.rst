@@ -121,11 +121,11 @@ A transfer takes place at a rising edge of ``clk`` where ``clu_valid`` and
 
 ``clu_ready`` is high only while all of these hold: ``rst_n`` is high,
 ``CTRL.ENABLE`` is set, the stall register will be clear in the next cycle,
-and at least ``N`` unstalled cycles have passed since the last transfer or
-since the last edge that sampled ``rst_n`` low. The
+and at least ``N`` unstalled cycles have passed since the last transfer, where
+a transfer before the last edge that sampled ``rst_n`` low does not count. The
 block therefore accepts at most one cluster every ``N`` cycles. ``clu_ready``
 may fall while ``clu_valid`` is low, and it never depends combinationally on
-``clu_valid``.
+``clu_valid``. ``clu_valid`` may fall without a transfer.
 
 Point output
 ------------
@@ -197,14 +197,20 @@ and ignore writes. Each byte lane with its ``wstrb`` bit set is written.
      - RW
      - 0
      - [0] ``ENABLE``: clusters are accepted. [1] ``LOAD``: grid load, the
-       corrector is stalled while set
+       corrector is stalled while set. ``clu_ready`` and the stall register
+       follow a new ``ENABLE`` and ``LOAD`` from the second ``clk`` edge after
+       the edge that raises the write's B
    * - 0x0008
      - ``STATUS``
      - RO
      - see text
      - [0] ``BUSY``: a point is in flight or waiting at the output.
        [1] ``WRITE_PENDING``: a grid write has not completed.
-       [2] ``CORE_RESET``: the core domain is in reset
+       [2] ``CORE_RESET``: the core domain is in reset.
+       ``BUSY`` reads 1 from the second ``clk`` edge after a transfer and 0
+       from the second edge after the last point leaves. ``WRITE_PENDING``
+       reads 1 at the second and third ``s_axi_aclk`` edges after AW and W are
+       both held, and 0 from the edge that raises B
    * - 0x0010
      - ``T0``
      - RW
@@ -269,7 +275,8 @@ and ignore writes. Each byte lane with its ``wstrb`` bit set is written.
 The constant registers (``T0`` to ``SIN``) have no reset and read back what was
 last written. A read of the grid window returns zero with SLVERR, because the
 grid is written through the write-only port of the macros. An access to any
-other address returns DECERR, and a write there changes nothing.
+other address returns DECERR with zero data, and a write there changes
+nothing.
 
 Grid
 ----
@@ -307,9 +314,9 @@ AXI4-Lite behaviour
   next AW or W is accepted only after that B transfer.
 - AR is accepted when no R is waiting. R is raised in the cycle after the AR
   transfer and held until ``rready``.
-- A read and a write run independently. When a register write and a read of
-  the same register complete in the same ``s_axi_aclk`` cycle, the read returns
-  the value before the write.
+- A read and a write run independently. A read whose AR is taken at or
+  before the edge that raises a register write's B returns the value before
+  the write, and a later one the new value.
 - Responses are OKAY (0), SLVERR (2) for a grid read and for a grid write that
   overlaps a core reset, and DECERR (3) for an unmapped address.
 
@@ -395,28 +402,36 @@ Where two requests meet on one address or resource, the outcome is:
    * - Grid write to a node while a point that uses it is in flight
      - The point uses the old or the new word of that node (the order is
        free). Nodes not written are read unchanged. Software that needs a
-       defined result sets ``CTRL.LOAD`` or clears ``CTRL.ENABLE`` and waits for
-       ``STATUS.BUSY`` to clear.
+       defined result clears ``CTRL.ENABLE`` and waits for ``STATUS.BUSY`` to
+       clear before it writes the grid.
    * - Grid write while ``CTRL.LOAD`` is clear
      - The corrector stalls for two cycles, then goes on. No point is
        lost, repeated or changed except as in the row above.
    * - ``CTRL.LOAD`` set during traffic
      - The corrector stalls, with its points in flight held, until ``LOAD``
-       clears and the last grid write has completed.
+       clears and the last grid write has completed. A held point uses the
+       old or the new word of each node written meanwhile, as in the first
+       row, and ``STATUS.BUSY`` stays 1.
    * - Constant write during traffic
      - Each constant is read by exactly one pipeline stage (``T0`` and the
        scales and offsets at edge 1 to 3, ``VDRIFT`` and ``Z0`` at edge 2 to
        3, ``COS`` and ``SIN`` at the rotation). A point in flight uses the new
        value if it reaches that stage after the write, else the old one.
    * - AXI read and write of one register in one cycle
-     - The read returns the value before the write.
+     - A read whose AR is taken at or before the edge that raises a register
+       write's B returns the value before the write, and a later one the new
+       value.
    * - ``rst_n`` low
      - From the first edge at which it is sampled low: the points in flight and
        in the output buffer are dropped, ``clu_ready`` and ``pt_valid`` are
-       low, the stall register is clear, and grid writes are not accepted
-       (``awready`` stays low for the grid window). A grid write whose B has
-       not been sent answers SLVERR, and its node holds the old or the new
-       word. Register writes and reads go on. ``STATUS.CORE_RESET`` reads 1.
+       low, and the stall register is clear. A grid AW can still be taken up
+       to the second ``clk`` edge after that edge and answers SLVERR. From the
+       third, grid writes are not accepted (``awready`` stays low for the grid
+       window). A grid write whose B has not been sent answers SLVERR, and its
+       node holds the old or the new word. Register reads go on, and so do
+       register writes unless a grid AW is waiting. That AW is taken once
+       ``STATUS.CORE_RESET`` reads 0, and writes behind it wait.
+       ``STATUS.CORE_RESET`` reads 1.
        A cluster taken at the first low edge, where ``clu_ready`` may still be
        high, is dropped with the points in flight. A read of ``STATUS.BUSY``
        taken from the third ``clk`` edge after the first low sample up to the
@@ -466,11 +481,13 @@ the grid-write rows, which read:
        No point is lost, repeated or changed except as in the row above.
    * - ``CTRL.LOAD`` set during traffic
      - The corrector stalls, with its points in flight held, until ``LOAD``
-       clears and the last grid write has completed.
+       clears and the last grid write has completed. A held point uses the
+       old or the new word of each node written meanwhile, as in the first
+       row, and ``STATUS.BUSY`` stays 1.
      - The same.
 
-Software that needs a defined result sets ``CTRL.LOAD`` or clears
-``CTRL.ENABLE`` and waits for ``STATUS.BUSY`` to clear, in both revisions.
+Software that needs a defined result clears ``CTRL.ENABLE`` and waits for
+``STATUS.BUSY`` to clear before it writes the grid, in both revisions.
 
 The register map is the same in both revisions:
 
