@@ -46,7 +46,7 @@ gds: $(BUILD)/6_final.gds
 # RUN-TIME VIEWS
 # The SRAM Liberty limits its address and mask pins to 0.04 ns, which stops
 # repair_design at the slow corner. The flow reads a copy without that limit,
-# and the SDC holds those pins to 0.045 ns instead.
+# and the own check sram_pin_slew holds those pins to 0.045 ns instead.
 $(SRAM_LIB): $(SRAM_LIB_KIT)
 	@mkdir -p $(@D)
 	sed -e '/max_transition *: *0.04 *;/d' $< > $@

@@ -34,9 +34,9 @@ set_max_transition 1.0 [current_design]
 # The SRAM view limits its address and mask pins to 0.04 ns, which no
 # sky130_fd_sc_hd driver meets at ss_100C_1v60: the clkinv_16 fixed at each
 # pin and driven by a buf_12 reaches 0.040 to 0.043 ns (sign-off electrical
-# check of run signoff-2). These pins are held to that best figure with 2 ps
-# of margin.
-set_max_transition 0.045 [get_pins {g_bank*.u_bank.u_sram/addr0* g_bank*.u_bank.u_sram/addr1* g_bank*.u_bank.u_sram/wmask0*}]
+# check of run signoff-2). Those pins are held to 0.045 ns, that figure with
+# 2 ps of margin, by the own check sram_pin_slew at ss, tt and ff, because the
+# timer takes set_max_transition only on the design, its ports and clocks.
 
 # PORT DELAYS
 source /opt/signoff/sdc.tcl

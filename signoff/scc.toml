@@ -19,11 +19,13 @@ lef = "build/scc/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 # The address and mask pins of the SRAM's Liberty view allow 0.04 ns, which
 # is 0.03 ns in the cell library's 20% to 80% terms. At ss_100C_1v60 the
 # strongest inverter (clkinv_16), placed at the pin and driven by a buf_12,
-# reaches 0.040 to 0.043 ns (run signoff-2). The SDC holds these pins to
-# 0.045 ns instead.
+# reaches 0.040 to 0.043 ns (run signoff-2). Sign-off holds these pins to
+# the SDC's 1 ns, because the timer takes set_max_transition only on the
+# design, its ports and clocks. The own check sram_pin_slew (make
+# sram_pin_slew) holds them to 0.045 ns at ss, tt and ff.
 [[timing.macro_pin]]
 name = ["g_bank*.u_bank.u_sram/addr0*", "g_bank*.u_bank.u_sram/addr1*", "g_bank*.u_bank.u_sram/wmask0*"]
-reason = "the SRAM view's 0.04 ns slew limit on address and mask pins is met by no sky130_fd_sc_hd driver at ss_100C_1v60 (best 0.040 to 0.043 ns from a placed clkinv_16, run signoff-2); the SDC holds them to 0.045 ns"
+reason = "the SRAM view's 0.04 ns slew limit on address and mask pins is met by no sky130_fd_sc_hd driver at ss_100C_1v60 (best 0.040 to 0.043 ns from a placed clkinv_16, run signoff-2); held to 0.045 ns at ss, tt and ff by the own check sram_pin_slew, since the timer takes no pin in set_max_transition"
 
 # STRUCTURE
 # Every register reads these four bits as zero: the identity register holds
