@@ -232,10 +232,11 @@ include scripts/own_checks.mk
 # committed. The command takes no --record with --release, and a flow that
 # repeats itself gives both runs the same figures. The ECO revision is built
 # on the base database meanwhile, and each revision's hand-off views are built
-# beside its sign-off. The -j of each run is set so that the four runs and
-# the ECO's sessions fill the cores without oversubscribing them. Each run
-# writes its own log, and the verdicts are printed at the end. Fails if any
-# part fails.
+# beside its sign-off. Once a revision's views (and with them its typical
+# corner's parasitics) are there, the own check sram_pin_slew runs on it.
+# The -j of each run is set so that the four runs and the ECO's sessions
+# fill the cores without oversubscribing them. Each run writes its own log,
+# and the verdicts are printed at the end. Fails if any part fails.
 SIGNOFF_JOBS ?= 5
 RELEASE_JOBS ?= 4
 signoff: $(BUILD)/6_final.gds
@@ -246,6 +247,7 @@ signoff: $(BUILD)/6_final.gds
 	$(MAKE) views > $(LOG_DIR)/views_scc.log 2>&1 & views=$$!; \
 	$(MAKE) eco_signoff_all || status=1; \
 	wait $$record || status=1; wait $$release || status=1; wait $$views || status=1; \
+	$(MAKE) sram_pin_slew > $(LOG_DIR)/sram_pin_slew_scc.log 2>&1 || status=1; \
 	$(MAKE) signoff_verdicts; \
 	exit $$status
 
@@ -267,6 +269,8 @@ eco_signoff_all: $(BUILD)/6_final.gds
 	$(MAKE) eco_signoff > $(LOG_DIR)/signoff_scc_eco.log 2>&1 & record=$$!; \
 	$(MAKE) release_scc_eco > $(LOG_DIR)/release_scc_eco.log 2>&1 & release=$$!; \
 	$(MAKE) eco_views > $(LOG_DIR)/views_scc_eco.log 2>&1 || status=1; \
+	$(MAKE) sram_pin_slew SLEW_STEM=$(ECO_BUILD)/7_eco SLEW_VIEWS=eco_views CHECK_DIR=$(ECO_BUILD)/checks \
+	    > $(LOG_DIR)/sram_pin_slew_scc_eco.log 2>&1 || status=1; \
 	wait $$record || status=1; wait $$release || status=1; \
 	exit $$status
 
@@ -277,7 +281,8 @@ signoff_verdicts:
 	@for log in signoff_scc release_scc signoff_scc_eco release_scc_eco; do \
 	    echo "$$log: $$(grep -h '^SIGNOFF ' $(LOG_DIR)/$$log.log | tail -1)"; \
 	done; \
-	for log in signoff_scc signoff_scc_eco; do grep -h -E '^(PASS|FAIL)  (scan_shift_sim|four_state_sim|targets)' $(LOG_DIR)/$$log.log; done
+	for log in signoff_scc signoff_scc_eco; do grep -h -E '^(PASS|FAIL)  (scan_shift_sim|four_state_sim|targets)' $(LOG_DIR)/$$log.log; done; \
+	for log in sram_pin_slew_scc sram_pin_slew_scc_eco; do echo "$$log:"; grep -h -E '^(PASS|FAIL)  sram_pin_slew' $(LOG_DIR)/$$log.log; done
 
 # Both release runs side by side on what make signoff built.
 release:

@@ -24,6 +24,38 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# SRAM PIN ROUTES
+# The SRAM address and mask pins are held to 0.045 ns of slew (SDC, slew
+# limit), which the clkinv_16 fixed at each pin meets over a wire of a few
+# um. The global router can still send such a net round a congested gcell
+# beside the macro's edge: in run signoff-12 the net of bank 0's addr1[1]
+# went 55 um west and back, carried 10 fF of wire and read 0.050 ns at ss,
+# and a plain second route took the same detour (0.060 ns). So a pin over
+# 0.043 ns (the limit less 2 ps) on the extracted parasitics is routed again
+# with its guides replaced by one box on each layer from li1 to met4, over
+# the gcells between its driver's output and the pin, which gives the
+# detailed router only the straight way.
+set sram_pin_limit 0.043
+set straight {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set pin_name [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {![regexp {^(addr0|addr1|wmask0)\[} $pin_name] || $net eq "NULL"} continue
+        set slew [get_property [get_pins "[$inst getName]/$pin_name"] slew_max]
+        if {$slew <= $sram_pin_limit} continue
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other getIoType] eq "OUTPUT"} { set driver $other }
+        }
+        if {$driver eq ""} { error "[$inst getName]/$pin_name has no driver" }
+        puts [format "eco_timing: %s/%s reads %.4f ns at ss and is routed again straight" \
+            [$inst getName] $pin_name $slew]
+        lappend straight [list $net $driver $iterm]
+    }
+}
+
 global_route -start_incremental
 
 # Slew and capacitance were repaired with a margin of 30% at global route, on
@@ -103,8 +135,56 @@ foreach {name net} $touched {
         odb::dbWire_destroy $wire
     }
 }
+foreach entry $straight {
+    set wire [[lindex $entry 0] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
 puts "eco_timing: $changed cells added, moved or resized, [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/eco_timing_congestion.rpt
+
+# The straight guides of the SRAM pin nets, on the global routing grid.
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+set die [$block getDieArea]
+proc grid_below {lines value} {
+    set below [lindex $lines 0]
+    foreach line $lines {
+        if {$line <= $value} { set below $line }
+    }
+    return $below
+}
+proc grid_above {lines value end} {
+    foreach line $lines {
+        if {$line > $value} { return $line }
+    }
+    return $end
+}
+set tech [[ord::get_db] getTech]
+foreach entry $straight {
+    lassign $entry net driver pin
+    set a [$driver getBBox]
+    set b [$pin getBBox]
+    set box [odb::new_Rect \
+        [grid_below $grid_x [expr {min([$a xMin], [$b xMin])}]] \
+        [grid_below $grid_y [expr {min([$a yMin], [$b yMin])}]] \
+        [grid_above $grid_x [expr {max([$a xMax], [$b xMax])}] [$die xMax]] \
+        [grid_above $grid_y [expr {max([$a yMax], [$b yMax])}] [$die yMax]]]
+    foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
+    }
+    foreach name {li1 met1 met2 met3 met4} {
+        set layer [$tech findLayer $name]
+        odb::dbGuide_create $net $layer $layer $box 0
+    }
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    puts [format "eco_timing: %s guided in %.1f %.1f %.1f %.1f um" [$net getName] \
+        [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
+        [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
+}
+puts "eco_timing: [llength $straight] SRAM pin nets routed again straight"
 
 # DETAILED ROUTE
 # One route joins the changed nets and the diodes that the antenna stage put

@@ -1,0 +1,100 @@
+# SRAM PIN SLEW
+# Holds the SRAM address and mask pins (addr0, addr1 and wmask0 of every
+# macro) to their own slew limit at one corner of a routed database, with the
+# parasitics extracted for that corner. The SRAM view's limit of 0.04 ns is
+# met by no sky130_fd_sc_hd driver at ss_100C_1v60, and the timer takes
+# set_max_transition only on the design, its ports and clocks, so the
+# sign-off holds these pins to the SDC's 1 ns and this check holds them to
+# SRAM_SLEW_LIMIT_NS (0.045 ns, see the SDC's slew limit section).
+#
+# Settings (environment): SLEW_DB routed database, SLEW_SPEF its parasitics
+# for the corner, SLEW_LIB the cell library of the corner, SLEW_CORNER its
+# name, SRAM_LIB_KIT the SRAM's Liberty view, FUNC_SDC, SRAM_SLEW_LIMIT_NS,
+# SRAM_SLEW_PINS the expected number of pins (176), SLEW_REPORT the file
+# that gets every pin's slew. Prints one PASS or FAIL line and exits 1 on a
+# failure, a missing input or a pin count that differs.
+
+proc setting {name {default ""}} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+    if {$default ne ""} { return $default }
+    puts "FAIL  sram_pin_slew: setting $name is missing"
+    exit 1
+}
+
+set corner [setting SLEW_CORNER]
+set label "sram_pin_slew $corner"
+proc fail {text} {
+    puts "FAIL  $::label: $text"
+    exit 1
+}
+
+set database [setting SLEW_DB]
+set spef [setting SLEW_SPEF]
+set cell_lib [setting SLEW_LIB]
+set sram_lib [setting SRAM_LIB_KIT]
+set sdc [setting FUNC_SDC constraints/func.sdc]
+set limit [setting SRAM_SLEW_LIMIT_NS 0.045]
+set expected [setting SRAM_SLEW_PINS 176]
+set report_file [setting SLEW_REPORT]
+foreach file [list $database $spef $cell_lib $sram_lib $sdc] {
+    if {![file readable $file]} { fail "cannot read $file" }
+}
+if {![string is double -strict $limit] || $limit <= 0} { fail "limit '$limit' is not a positive number" }
+
+if {[catch {
+    read_liberty $cell_lib
+    read_liberty $sram_lib
+    read_db $database
+    set ::clock_tree_built 1
+    read_sdc $sdc
+    read_spef $spef
+} message]} {
+    fail "loading the design: $message"
+}
+
+set block [ord::get_db_block]
+set rows {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set name [[$iterm getMTerm] getName]
+        if {![regexp {^(addr0|addr1|wmask0)\[} $name]} continue
+        if {[$iterm getNet] eq "NULL"} { fail "[$inst getName]/$name is not connected" }
+        set pin [get_pins -quiet "[$inst getName]/$name"]
+        if {[llength $pin] != 1} { fail "the timer finds no single pin [$inst getName]/$name" }
+        set rise [get_property $pin slew_max_rise]
+        set fall [get_property $pin slew_max_fall]
+        if {![string is double -strict $rise] || ![string is double -strict $fall]} {
+            fail "no slew at [$inst getName]/$name (rise '$rise', fall '$fall')"
+        }
+        lappend rows [list [expr {max($rise, $fall)}] $rise $fall "[$inst getName]/$name"]
+    }
+}
+if {[llength $rows] != $expected} {
+    fail "[llength $rows] address and mask pins found, $expected expected"
+}
+
+set rows [lsort -real -decreasing -index 0 $rows]
+set over 0
+foreach row $rows {
+    if {[lindex $row 0] > $limit} { incr over }
+}
+set out [open $report_file w]
+puts $out "# Slew at the SRAM address and mask pins, $corner, limit $limit ns"
+puts $out "# database $database, parasitics $spef, library [file tail $cell_lib]"
+puts $out [format "%-8s %-8s %-8s %s" worst rise fall pin]
+foreach row $rows {
+    lassign $row worst rise fall name
+    puts $out [format "%.4f   %.4f   %.4f   %s" $worst $rise $fall $name]
+}
+close $out
+
+lassign [lindex $rows 0] worst_slew - - worst_pin
+lassign [lindex $rows end] best_slew
+set summary [format "%d pins, %.4f to %.4f ns, worst %s, limit %s ns, %d over" \
+    [llength $rows] $best_slew $worst_slew $worst_pin $limit $over]
+if {$over} {
+    puts "FAIL  $label: $summary"
+    exit 1
+}
+puts "PASS  $label: $summary"
