@@ -88,11 +88,18 @@ before the RTL was written. The last column names the testbench run
        transition limit at ss.
      - minor
      - Each ``addr0``, ``addr1`` and ``wmask0`` net ends in an inv_16 at the
-       pin. Pins that still miss are listed with their measured slew.
+       pin, which the flow makes a clkinv_16 driven by a buf_12. The pins
+       are held to 0.045 ns at ss, tt and ff, the best slew of that driver
+       with 2 ps of margin, and the timing ECO routes a pin net over
+       0.043 ns again inside a straight guide.
      - SRAM pin slews at placement (``place-1``); sign-off ``electrical``
        check of ``signoff-2``: 154 of the 176 pins read 0.040 to 0.043 ns at
-       ss against the view's 0.04 ns and are held to the SDC's 1 ns under
-       ``[[timing.macro_pin]]``
+       ss against the view's 0.04 ns. Own check ``sram_pin_slew`` in
+       ``signoff-12``: 0.0393 to 0.0424 ns at ss, 0.0281 ns at tt and
+       0.0221 ns at ff at worst, on both revisions. Sign-off holds these pins
+       only to the SDC's 1 ns under ``[[timing.macro_pin]]``, because its
+       timer takes no pin in ``set_max_transition`` (``signoff/pending``,
+       ``sram-pin-slew``)
    * - R10
      - A scan shift writes random words into the grid.
      - minor

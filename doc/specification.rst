@@ -203,8 +203,14 @@ period. While ``scan_en`` is high, ``csb0`` and ``csb1`` are held high in the
 wrapper, so a scan shift never writes the grid.
 
 The address pins (``addr0``, ``addr1``, ``wmask0``) carry a 0.04 ns transition
-limit in the macro's Liberty. The wrapper ends each of these nets in a
-sky130_fd_sc_hd__inv_16 placed at the pin, driven by the inverted address.
+limit in the macro's Liberty, which no sky130_fd_sc_hd driver meets at
+ss_100C_1v60. The wrapper ends each of these nets in a
+sky130_fd_sc_hd__inv_16, driven by the inverted address. The flow makes it a
+clkinv_16 fixed at the pin with a buf_12 beside it as its driver. A net whose
+pin reads over 0.043 ns at ss after the detailed route is routed again
+straight to its pin in the timing ECO. These pins are held to 0.045 ns at ss, tt and
+ff, the best slew of such a driver at ss (0.040 to 0.043 ns in run
+signoff-2) with 2 ps of margin (*Verification*, *Own checks*).
 
 The macro's LEF gives its pins no antenna figures, so a net whose only gates
 are SRAM pins would pass any antenna check. The flow writes a copy of the LEF

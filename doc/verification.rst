@@ -216,7 +216,7 @@ target 1.5`` and exits with 1; with the committed settings all 34 lines pass.
 Own checks
 ----------
 
-Three checks of the project's own cover what ``signoff`` does not. Each runs
+Four checks of the project's own cover what ``signoff`` does not. Each runs
 from ``make`` and prints one ``PASS`` or ``FAIL`` line a check, and exits
 with 1 on any failure, a missing input or a tool that does not finish.
 
@@ -271,6 +271,30 @@ with 1 on any failure, a missing input or a tool that does not finish.
   points per us, 24 cycles of latency. It was seen to fail on a bad input:
   with ``SKEW_LIMIT_NS=0.05`` on the same database, the skew and insertion
   delay rows of the interfaces fail and it exits with an error.
+
+``make sram_pin_slew`` (``scripts/sram_pin_slew.tcl``)
+  Holds the 176 SRAM address and mask pins (``addr0``, ``addr1`` and
+  ``wmask0`` of the eight macros) to 0.045 ns of slew at ss_100C_1v60,
+  tt_025C_1v80 and ff_n40C_1v95. It reads the routed database with the
+  flow's parasitics of each corner (maximum, nominal and minimum RC, the
+  nominal ones from the hand-off views), one session per corner, with the
+  cell library of the corner and the kit's SRAM view. The limit is the best
+  slew of a clkinv_16 placed at the pin at ss with 2 ps of margin (SDC,
+  slew limit). Sign-off holds these pins only to the SDC's 1 ns, because its
+  timer takes no pin in ``set_max_transition`` (``signoff/pending``, row
+  ``sram-pin-slew``). The check writes every pin's slew to
+  ``checks/sram_pin_slew_CORNER.txt`` in the revision's build folder. It
+  fails on a pin over the limit, on a pin count other than 176, on a pin
+  without a slew and on a missing file. ``make signoff`` runs it on each
+  revision once that revision's views are built.
+  It failed on two bad inputs, both of run ``signoff-12``. The first base
+  database (commit 67bf715, before the timing ECO routed such pins
+  straight) reads 0.0393 to 0.0501 ns at ss, with bank 0's ``addr1[1]``
+  over the limit after a 55 um detour of its global route, and the check
+  exits with 1. With that database's nominal parasitics not yet written, the
+  tt session prints ``cannot read`` and fails. On both revisions of run
+  ``signoff-12`` (commit 221317b) it passes: 0.0393 to 0.0424 ns at ss,
+  0.0260 to 0.0281 ns at tt and 0.0205 to 0.0221 ns at ff.
 
 ECO revision
 ------------

@@ -25,16 +25,11 @@ foreach inst [$block getInsts] {
 }
 
 # SRAM PIN ROUTES
-# The SRAM address and mask pins are held to 0.045 ns of slew (SDC, slew
-# limit), which the clkinv_16 fixed at each pin meets over a wire of a few
-# um. The global router can still send such a net round a congested gcell
-# beside the macro's edge: in run signoff-12 the net of bank 0's addr1[1]
-# went 55 um west and back, carried 10 fF of wire and read 0.050 ns at ss,
-# and a plain second route took the same detour (0.060 ns). So a pin over
-# 0.043 ns (the limit less 2 ps) on the extracted parasitics is routed again
-# with its guides replaced by one box on each layer from li1 to met4, over
-# the gcells between its driver's output and the pin, which gives the
-# detailed router only the straight way.
+# An SRAM address or mask pin over 0.043 ns at ss (its 0.045 ns limit less
+# 2 ps) is routed again inside one guide box per layer over the gcells
+# between its driver and the pin. The global router can send such a net
+# round a congested gcell at the macro's edge, and a plain second route
+# takes the same detour.
 set sram_pin_limit 0.043
 set straight {}
 foreach inst [$block getInsts] {

@@ -1,19 +1,3 @@
-# SRAM PIN SLEW
-# Holds the SRAM address and mask pins (addr0, addr1 and wmask0 of every
-# macro) to their own slew limit at one corner of a routed database, with the
-# parasitics extracted for that corner. The SRAM view's limit of 0.04 ns is
-# met by no sky130_fd_sc_hd driver at ss_100C_1v60, and the timer takes
-# set_max_transition only on the design, its ports and clocks, so the
-# sign-off holds these pins to the SDC's 1 ns and this check holds them to
-# SRAM_SLEW_LIMIT_NS (0.045 ns, see the SDC's slew limit section).
-#
-# Settings (environment): SLEW_DB routed database, SLEW_SPEF its parasitics
-# for the corner, SLEW_LIB the cell library of the corner, SLEW_CORNER its
-# name, SRAM_LIB_KIT the SRAM's Liberty view, FUNC_SDC, SRAM_SLEW_LIMIT_NS,
-# SRAM_SLEW_PINS the expected number of pins (176), SLEW_REPORT the file
-# that gets every pin's slew. Prints one PASS or FAIL line and exits 1 on a
-# failure, a missing input or a pin count that differs.
-
 proc setting {name {default ""}} {
     if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
     if {$default ne ""} { return $default }
@@ -21,6 +5,7 @@ proc setting {name {default ""}} {
     exit 1
 }
 
+# SETTINGS
 set corner [setting SLEW_CORNER]
 set label "sram_pin_slew $corner"
 proc fail {text} {
@@ -33,6 +18,8 @@ set spef [setting SLEW_SPEF]
 set cell_lib [setting SLEW_LIB]
 set sram_lib [setting SRAM_LIB_KIT]
 set sdc [setting FUNC_SDC constraints/func.sdc]
+# Sign-off holds these pins only to the SDC's 1 ns, because its timer takes no
+# pin in set_max_transition, so their own limit is checked here.
 set limit [setting SRAM_SLEW_LIMIT_NS 0.045]
 set expected [setting SRAM_SLEW_PINS 176]
 set report_file [setting SLEW_REPORT]
@@ -41,6 +28,7 @@ foreach file [list $database $spef $cell_lib $sram_lib $sdc] {
 }
 if {![string is double -strict $limit] || $limit <= 0} { fail "limit '$limit' is not a positive number" }
 
+# DESIGN
 if {[catch {
     read_liberty $cell_lib
     read_liberty $sram_lib
@@ -52,6 +40,7 @@ if {[catch {
     fail "loading the design: $message"
 }
 
+# ADDRESS AND MASK PINS
 set block [ord::get_db_block]
 set rows {}
 foreach inst [$block getInsts] {
@@ -74,6 +63,7 @@ if {[llength $rows] != $expected} {
     fail "[llength $rows] address and mask pins found, $expected expected"
 }
 
+# REPORT
 set rows [lsort -real -decreasing -index 0 $rows]
 set over 0
 foreach row $rows {
