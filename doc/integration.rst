@@ -8,19 +8,16 @@ pair on met5 and two clocks from one source, ``clk`` at 80.16 MHz and
 the block and the logic band the south (the specification, *Floorplan*).
 Port behaviour is given in *Interface of the space-charge corrector*.
 
-Figures of the base revision come from run signoff-5 and those of the ECO
-revision from run eco-3. The base revision passes sign-off in run signoff-5
-(SIGNOFF PASS, 29 checks), and ``make views`` wrote its hand-off views from
-that database (see *Hand-off views*). The ECO revision passes sign-off in run eco-3
-(SIGNOFF PASS, 30 checks), and ``make eco_views`` wrote its views (see
-*Revisions*). Run signoff-6, ``make signoff`` from an empty ``build/`` on
-commit 2b2240c, rebuilt the base revision and gave the same picture, flow
-reports and sign-off figures as signoff-5, and run signoff-7 on commit
-737d644 rebuilt the same base database up to its GDS. Release 1.0 (commit
-f9388f6, run signoff-11) built the views of both revisions from databases
-of a later flow; its sign-off figures are in the README and in the run's
-record. The figures of this document were not read again against release
-1.0's databases and stay those of signoff-5 and eco-3.
+The figures of both revisions come from run signoff-12 on commit 221317b
+and were read from that run's routed databases and sign-off reports. Both
+revisions pass sign-off in that run. The base passes its release run
+(SIGNOFF PASS, 30 checks) and its recorded run (SIGNOFF PASS, 29 checks),
+which was run again alone after a check of its first attempt was stopped
+for lack of memory on the machine. The ECO revision, built on that base,
+passes its recorded run (SIGNOFF PASS, 30 checks) and its release run
+(SIGNOFF PASS, 31 checks). ``make views`` and ``make eco_views`` wrote the
+hand-off views of both revisions from those databases (see *Hand-off
+views* and *Revisions*).
 
 Pins
 ----
@@ -29,9 +26,11 @@ Every signal pin sits on the die edge, on met2 at the north and south edges
 (0.14 um wide, 0.485 um deep) and on met3 at the west and east edges (0.3 um
 wide, 0.8 um deep). In each row of the table the ports follow in the order
 given, bus bits rise with the coordinate, and the pitch is even, 0.92 um on
-met2 and 1.36 um on met3. The centres are those of the routed DEF of run
-signoff-5. The frozen check of run eco-3 compares the pins of the ECO
-revision and their order with these, and passes (8 of 8 items).
+met2 and 1.36 um on met3. The centres are those of the routed DEF of the
+base in run signoff-12, and the DEF of the ECO revision in that run places
+every pin at the same centre. The frozen check of the ECO revision's
+sign-off in that run compares its ports, pins and their order with the
+base, and passes (8 of 8 items).
 
 .. list-table::
    :header-rows: 1
@@ -74,52 +73,77 @@ the mean clock arrival at the block's registers. An input settles at its pin
 at most the budget after that edge, and the outside takes the budget from an
 output pin to its capturing register. The minimum delay is 0 ns. The slacks
 are the block's margins beyond the budgets, with a buf_4 driver and 10 fF on
-each port. They were measured with OpenSTA on the database, parasitics and
-constraints of the sign-off of run signoff-5, by running its timing script
-again with a query for each port group added. The worst slacks of those
-sessions equal those of the sign-off. The port slacks of the ECO
-revision were not measured port by port. Its worst slacks are in *Revisions*.
+each port.
+
+We measured them with OpenSTA on the routed databases of run signoff-12,
+one corner at a time, with the parasitics the flow extracted for that corner
+and the SDC of the mode. The parasitics must be read ahead of the SDC,
+because the SDC takes the register nearest the mean arrival as the
+reference of every port delay. With the order reversed it chooses that
+register without parasitics, and the port slacks at ss move by up to
+0.21 ns. The worst output slacks that sign-off reports at ss and ff, and
+its ``s_axi_araddr`` path at ss, differ from ours by less than 2 ps in both
+revisions.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports, clock
      - Budget (ns)
-     - Setup slack at ss, in and out (ns)
-     - Hold slack at ff, in and out (ns)
+     - Setup slack at ss, in and out, base (ns)
+     - Same, ECO (ns)
+     - Hold slack at ff, in and out, base (ns)
+     - Same, ECO (ns)
    * - ``clu_*`` (west), ``clk``
      - 5.0
-     - +3.215, +5.031
-     - +0.085, +0.511
+     - +3.292, +5.085
+     - +2.951, +5.080
+     - +0.101, +0.501
+     - +0.100, +0.502
    * - ``pt_*`` (east), ``clk``
      - 5.6
-     - +1.577, +3.212
-     - +0.318, +0.461
+     - +1.619, +3.532
+     - +0.852, +3.533
+     - +0.307, +0.444
+     - +0.307, +0.461
    * - ``mon_in`` (north), ``mon_out`` (south), ``clk``
      - 6.2
-     - +0.987, +3.759
-     - +0.682, +0.238
+     - +1.149, +3.736
+     - +1.144, +3.662
+     - +0.618, +0.292
+     - +0.618, +0.292
    * - ``s_axi_*``, ``s_axi_aclk``
      - 10.0
-     - +5.112, +12.839
-     - +0.103, +0.213
+     - +5.139, +12.822
+     - +5.135, +12.822
+     - +0.125, +0.214
+     - +0.125, +0.214
    * - ``rst_n``, ``clk``
      - 6.2375
-     - +0.578
-     - +0.323
+     - +0.827
+     - +0.655
+     - +0.354
+     - +0.358
    * - ``s_axi_aresetn``, ``s_axi_aclk``
      - 12.475
-     - +8.906
-     - +0.157
+     - +8.911
+     - +8.911
+     - +0.155
+     - +0.154
    * - ``scan_in``, ``scan_out``, mode shift, both clocks at 50 ns
      - 25.0
-     - +21.839, +22.771
-     - +0.132, +0.266
+     - +21.910, +22.793
+     - +21.911, +22.791
+     - +0.156, +0.322
+     - +0.155, +0.321
 
 In mode func the scan ports get half the period of their chain's clock.
 ``scan_en`` is held by case analysis in both modes, so no path from it is
 timed. The hold margins of the cluster and AXI inputs at ff are small, and a
-chip clock that reaches the sending registers early uses them up first.
+chip clock that reaches the sending registers early uses them up first. In
+the ECO revision the worst setup paths of ``pt_ready`` and ``rst_n`` end at
+the ``clu_ready`` register, whose input the ECO changed, and so have less
+margin than in the base.
 
 Clocks
 ------
@@ -136,36 +160,40 @@ ports and contain it.
    :header-rows: 1
 
    * - Clock, corner
-     - Mean at the registers, signoff-5 and eco-3 (ns)
-     - Earliest to latest sink, spread (ns)
-     - Spread of the port registers (ns)
+     - Mean at the registers, base and ECO (ns)
+     - Earliest to latest sink, spread, base (ns)
+     - Spread of the port registers, base (ns)
    * - ``clk``, ss_100C_1v60
-     - 5.022, 5.040
-     - 4.639 to 5.528, 0.889
-     - ``clu_*`` 0.361, ``pt_*`` 0.396, ``mon_*`` 0.191
+     - 5.011, 5.013
+     - 4.617 to 5.569, 0.951
+     - ``clu_*`` 0.366, ``pt_*`` 0.435, ``mon_*`` 0.219
    * - ``clk``, ff_n40C_1v95
-     - 1.842, 1.846
-     - 1.709 to 2.005, 0.296
-     - ``clu_*`` 0.134, ``pt_*`` 0.155, ``mon_*`` 0.062
+     - 1.827, 1.828
+     - 1.688 to 2.027, 0.338
+     - ``clu_*`` 0.136, ``pt_*`` 0.168, ``mon_*`` 0.076
    * - ``s_axi_aclk``, ss_100C_1v60
-     - 4.674, 4.674
-     - 4.543 to 4.757, 0.215
-     - ``s_axi_*`` 0.185
+     - 4.733, 4.735
+     - 4.608 to 4.823, 0.216
+     - ``s_axi_*`` 0.183
    * - ``s_axi_aclk``, ff_n40C_1v95
-     - 1.670, 1.670
-     - 1.620 to 1.697, 0.078
+     - 1.683, 1.684
+     - 1.638 to 1.713, 0.075
      - ``s_axi_*`` 0.061
 
-The means come from sign-off, the other columns from the target script of
-run signoff-5 (5,916 ``clk`` sinks, 304 ``s_axi_aclk`` sinks). At ss the
-``clk`` tree misses two targets of the specification (*Clock trees*), since
-its latest sink arrives at 5.528 ns against 5.5 ns of insertion delay and its
-spread is 0.889 ns against 0.7 ns. It also misses the project's own limit of
-0.37 ns between the ``pt_*`` registers at ss (0.396 ns). These misses are
-open. The ``clk`` spread at ff meets its target of 0.3 ns (0.296 ns). The
-clock slew at tt is within the limit of 150 ps in the sign-off of run
-signoff-5, with 120.71 ps at worst and none of the 6,204 register clock pins
-over.
+The means come from the sign-off of run signoff-12, which extracts its own
+parasitics. The other columns come from OpenSTA on the base database of that
+run with the flow's parasitics (5,916 ``clk`` sinks, 304 ``s_axi_aclk``
+sinks), and ``make targets`` in the same run reads the same figures. With
+the flow's parasitics the means read up to 9 ps lower.
+
+At ss the ``clk`` tree misses two targets of the specification (*Clock
+trees*), since its latest sink arrives at 5.569 ns against 5.5 ns of
+insertion delay and its spread is 0.951 ns against 0.7 ns. At ff its spread
+of 0.338 ns misses the target of 0.3 ns. It also misses the project's own
+limit of 0.37 ns between the ``pt_*`` registers at ss (0.435 ns). These
+misses are open. The clock slew at tt is within the limit of 150 ps in the
+sign-off of run signoff-12, with 121.58 ps at worst and none of the 6,204
+register clock pins over.
 
 Resets
 ------
@@ -180,8 +208,10 @@ through their clock gates, which it holds open.
   ``pt_valid`` are low and the points in flight are dropped. One ``clk``
   cycle is enough, since the core stretches the reset for the AXI side.
 - The port drives only the 25 unit copies of ``rst_n`` and a few port-side
-  registers (the specification, *Reset distribution*). The copy in bank 7
-  leaves ``rst_n`` the least setup margin of any input.
+  registers (the specification, *Reset distribution*). In the base the copy
+  in bank 6 leaves ``rst_n`` the least setup margin of any input, and in the
+  ECO revision its path to the ``clu_ready`` register does (*Interface
+  budgets*).
 - Grid writes are taken again once ``STATUS.CORE_RESET`` reads 0, two
   ``clk`` cycles after ``rst_n`` rises.
 - ``s_axi_aresetn`` clears ``CTRL`` and the AXI handshakes and keeps the
@@ -190,8 +220,8 @@ through their clock gates, which it holds open.
 - The constants, the grid and the monitor stages have no reset, so the
   constants and the grid must be written before ``CTRL.ENABLE`` is set.
 
-In the four-state simulation of run signoff-5 all control outputs were known
-at all 1,519 samples after the resets.
+In the four-state simulation of run signoff-12 every control output of both
+revisions was known at all 1,519 samples after the resets.
 
 Scan
 ----
@@ -234,9 +264,13 @@ does not touch the grid. The macros are in no chain. The RTL ties
      - ``u_axi_regs.arready_q``
      - ``u_axi_regs.g_constant[8].g_byte[1].g_used.value_q[0]``
 
-The chains are those of run signoff-5, whose scan shift simulation found
-each chain returning its pattern after exactly its length, with 6,204
-registers in the eight chains (*Verification*, *Own checks*).
+The table is traced through the routed netlist of the base in run
+signoff-12, and the scan shift simulation of that run found each chain
+returning its pattern after exactly its length, with 6,204 registers in the
+eight chains (*Verification*, *Own checks*). The ECO revision stitches its
+three ``write_bank`` registers into chain 1, which holds 846 registers
+there, and keeps the ends of every chain. Its simulation passes in the same
+way with 6,207 registers.
 
 Supply and IR drop
 ------------------
@@ -246,8 +280,7 @@ The block has one supply pair, VPWR and VGND, to which the SRAM rings
 straps, 111 of each net, 1.6 um wide, from x = 10.12 um to 2030.90 um.
 Straps of one net repeat at 27.2 um, and the two nets alternate 13.6 um
 apart, with VGND centres from y = 24.48 um to 3016.48 um and VPWR centres
-from 38.08 um to 3030.08 um (DEF of run signoff-5, met5 unchanged in run
-eco-3 by its frozen check).
+from 38.08 um to 3030.08 um (DEF of both revisions in run signoff-12).
 Inside, the met1 rails join met4 straps of 1.6 um at a pitch of 55.2 um
 wherever there are rows.
 
@@ -259,18 +292,18 @@ them at their ends. No chip-level connection to them has been tried.
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - Base, run signoff-5
-     - ECO, run eco-3
+   * - Figure, sign-off of run signoff-12
+     - Base
+     - ECO
    * - Power on the bench workload, tt_025C_1v80 (estimate)
-     - 203.2 mW
-     - 204.2 mW
+     - 204.9 mW
+     - 205.1 mW
    * - SRAM share (estimate)
      - 99.7 mW
      - 99.7 mW
    * - Static drop of VPWR and of VGND (estimate)
      - 0.062% (1.11 mV), worst at bank 0 (VPWR) and bank 5 (VGND)
-     - 0.062% (1.11 mV)
+     - 0.062% (1.11 mV), worst at the same banks
    * - Left of a 3% budget per rail
      - 2.94% (52.9 mV at 1.80 V)
      - 2.94%
@@ -290,8 +323,10 @@ Macros and keep-outs
 The eight macros are fixed in two columns, each 683.10 um by 416.54 um, the
 west column from x = 50.14 um and the east column from x = 1307.78 um. The
 table gives the lower edge of each row and the orientations (N, FS, FN and S
-in the DEF of run signoff-5). The ECO of run eco-3 moved 61 cells of the base,
-all of them standard cells, and no macro (target script, 8 unchanged).
+in the DEF of both revisions in run signoff-12). The ECO revision of that
+run adds 100 cells, removes 6, resizes 5 and moves 3 buffers of the base,
+and moves no macro (sign-off's ECO figures, and ``make targets`` finds the
+8 macros unchanged).
 
 .. list-table::
    :header-rows: 1
@@ -332,10 +367,16 @@ its arcs. Figures that rest on it are estimates:
 - the SRAM power, and with it the total power and the IR drop,
 - the load of the 16 SRAM clock pins on the clock trees.
 
-No port path of run signoff-5 starts at, ends at or passes through a macro
-pin (checked in mode func at ss), so the arcs of the block's Liberty models
-depend on the typical view only through that load.
-DRC and LVS treat the macros as black boxes.
+No port path of either revision in run signoff-12 starts at, ends at or
+passes through a macro pin (checked in both modes at ss and ff), so the arcs
+of the block's Liberty models depend on the typical view only through that
+load. DRC and LVS treat the macros as black boxes.
+
+The SRAM address and mask pins (``addr0``, ``addr1``, ``wmask0``) are held
+to 0.045 ns of slew at ss, tt and ff by the project's own check ``make
+sram_pin_slew``, while sign-off holds them only to the SDC's 1 ns, and in
+run signoff-12 the worst of the 176 pins reads 0.0424 ns at ss, 0.0281 ns
+at tt and 0.0221 ns at ff in both revisions.
 
 Register map
 ------------
@@ -384,9 +425,9 @@ build.
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - Base, run signoff-5
-     - ECO, run eco-3
+   * - Item, run signoff-12
+     - Base
+     - ECO
    * - Stalled edges per grid write, ``CTRL.LOAD`` clear
      - 2, at each write
      - 1, only when the write meets a read of its word
@@ -394,18 +435,22 @@ build.
      - 6,204, 6,204
      - 6,207, 6,207
    * - Worst setup slack at ss, worst hold slack at ff
-     - +0.386 ns, +0.031 ns
-     - +0.041 ns, +0.025 ns
+     - +0.415 ns, +0.046 ns
+     - +0.448 ns, +0.039 ns
    * - Slew and capacitance
      - within limits (19 of 19 items)
      - within limits (19 of 19 items)
-   * - Sign-off checks failed
+   * - Sign-off checks failed, recorded run
      - none (SIGNOFF PASS, 29 checks)
      - none (SIGNOFF PASS, 30 checks)
+   * - Sign-off checks failed, release run
+     - none (SIGNOFF PASS, 30 checks)
+     - none (SIGNOFF PASS, 31 checks)
 
-Both revisions miss the same clock tree targets at ss (*Clocks*). In run
-eco-3 the ``clk`` sinks lie from 4.670 to 5.550 ns with a spread of 0.880 ns,
-and the ``pt_*`` registers are 0.392 ns apart.
+Both revisions miss the same clock tree targets (*Clocks*). In the ECO
+revision the ``clk`` sinks lie from 4.618 to 5.569 ns at ss with a spread of
+0.951 ns, the spread at ff is 0.339 ns, and the ``pt_*`` registers are
+0.432 ns apart at ss.
 
 Hand-off views
 --------------
@@ -413,7 +458,7 @@ Hand-off views
 ``make views`` writes the views of the base into ``build/scc/handoff``, and
 ``make eco_views`` those of the ECO revision into ``build/scc_eco/handoff``,
 with ``7_eco`` in place of ``6_final`` in the file names. ``make signoff``
-runs both after the sign-off of the two revisions. Nothing of either folder
+runs both beside the sign-off of the two revisions. Nothing of either folder
 is committed.
 
 .. list-table::
@@ -453,16 +498,17 @@ clock pin inside the block, so they suit a run of the block alone and not
 the top level of the chip. They also source the sign-off helper
 ``/opt/signoff/sdc.tcl``, which must be present wherever they are read.
 
-In the build of run signoff-5, ``make views`` wrote the base folder from
-the signed-off database. The three models differ as their corners do: the
-clock-to-output delay of ``pt_valid`` at the smallest load reads 6.351 ns at
-ss, 3.453 ns at tt and 2.258 ns at ff, counted from the clock port.
+In run signoff-12, ``make views`` and ``make eco_views`` wrote both folders
+from the databases of that run. The three models differ as their corners
+do. The clock-to-output delay of ``pt_valid`` at the smallest load, counted
+from the clock port, reads 6.198 ns at ss, 3.391 ns at tt and 2.218 ns at ff
+in the base, and 6.247 ns, 3.412 ns and 2.227 ns in the ECO revision.
 
 Not measured yet
 ----------------
 
-These figures are needed for integration but appear in no report of either
-run:
+These figures are needed for integration but appear in no report of run
+signoff-12:
 
 - the skew between the ``clk`` and ``s_axi_aclk`` ports that the block
   tolerates,

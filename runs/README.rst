@@ -341,3 +341,13 @@ count of the kit's deck on the GDS.
      - 0
      - 761,459 (base), 762,755 (ECO)
      - ``signoff-11.rst``
+   * - ``signoff-12``
+     - 67bf715, then 221317b
+     - SRAM address and mask pins held to 0.045 ns by the own check ``sram_pin_slew`` (the timer rejects ``set_max_transition`` on pins, de19746). First base: bank 0's ``addr1[1]`` 0.0501 ns at ss over a 55 um global-route detour; the timing ECO routes such a net again inside a straight guide (221317b), 0.0424 ns at worst. ``make signoff``: SIGNOFF PASS ``scc`` with the release bars (30), recorded run lost ``routing`` to the out-of-memory killer (28 passed) and was run again alone: SIGNOFF PASS (29); ``scc_eco`` SIGNOFF PASS (30 recorded, 31 release); own targets 4 of 35 and 4 of 37 missed (clock)
+     - +0.415 (base), +0.448 (ECO), sign-off, ss
+     - 0
+     - +0.046 (base), +0.039 (ECO), ff, sign-off
+     - 0
+     - 0
+     - 761,459 (base), 762,737 (ECO)
+     - ``signoff-12.rst``

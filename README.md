@@ -10,11 +10,10 @@ documents are in `doc/`: *Space-charge corrector specification*, *Interface
 of the space-charge corrector*, *Integration of the space-charge corrector*,
 *Verification* and *Design review*.
 
-![routed block](runs/signoff-9/layout.png)
+![routed block](runs/signoff-12/layout.png)
 
-The picture is the routed base revision of release 1.0 (run `signoff-11`;
-`make final_png` on its database gives this picture of run `signoff-9` byte
-for byte, since the database is the same). The macros sit in
+The picture is the routed base revision of run `signoff-12` (`make
+final_png`). The macros sit in
 the north, with their read edges in red and the pin cells in yellow. The logic
 band fills the south and the central channel between the macro columns, with
 cells in blue and registers in orange. The signal routing is drawn faintly.
@@ -22,39 +21,51 @@ Fill, taps and the power straps are left out.
 
 ## Status
 
-**Release 1.0 is commit f9388f6, tagged `v1.0`.** Run `signoff-11` (record
-`runs/signoff-11.rst`) is one `make signoff` in a clean clone of that commit
-beside the locked limits, started with an empty `build/`. It built the base
-from synthesis to GDS, built the ECO revision on that base, and signed off
-both, each in a recorded run and in a release run with the release bars:
+**Both revisions hold the SRAM address and mask pins to 0.045 ns of slew and
+pass sign-off.** Run `signoff-12` (record `runs/signoff-12.rst`) ran in a
+clean clone beside the locked limits, with `build/` a link to an empty
+folder. It built the base from synthesis to GDS at commit 67bf715, then
+again from the timing ECO stage on at commit 221317b, and ran `make
+signoff` on 221317b, which built the ECO revision on that base and signed
+off both:
 
-- Base revision `scc`: **SIGNOFF PASS**, 29 checks recorded (`lock` among
-  them) and 30 with the release bars.
+- Base revision `scc`: **SIGNOFF PASS** with the release bars, 30 checks.
+  The recorded run passed 28 checks and lost `routing` to the machine's
+  out-of-memory killer (`openroad exited with -9`, with the ECO's build and
+  views beside it). Run again alone on the same database (`-j 8`, 37 min),
+  it passed: **SIGNOFF PASS**, 29 checks with `lock`.
 - ECO revision `scc_eco`: **SIGNOFF PASS**, 30 checks recorded and 31 with
-  the release bars; 100 cells added, 3 moved, 6 removed, 5 resized and 584
+  the release bars; 100 cells added, 3 moved, 6 removed, 5 resized and 568
   nets routed again against the base.
 - Own checks: the scan shift and four-state simulations pass on both
-  revisions; `make targets` misses the four clock targets on each (below),
-  so `make signoff` ends with status 2 for that check alone.
-- The hand-off views of both revisions were built.
-- Run time: 5 h 01 min 36 s against a budget of 4 h 30 min, **missed**; the
-  base to GDS took 2 h 07 min against 2 h 15 min. The ECO's build after the
-  base (1 h 37 min, with two antenna rounds of a whole-block route each) and
-  the DRC of its sign-off (70 to 75 min) set the rest. The item stands in
-  `signoff/pending` as `release-run-time`.
+  revisions. `sram_pin_slew` passes on both: the 176 pins read at most
+  0.0424 ns at ss, 0.0281 ns at tt and 0.0221 ns at ff against 0.045 ns.
+  `make targets` misses the four clock targets on each (below). `make
+  signoff` ended with status 2, for those misses and for the base's lost
+  recorded run.
+- Against release 1.0 (commit f9388f6, tagged `v1.0`, run `signoff-11`) the
+  base changes in the route of bank 0's `addr1[1]` net. It read 0.050 ns at
+  ss over a 55 um detour of its global route, and the timing ECO now routes
+  such a net again inside a straight guide. The base's sign-off figures
+  equal those of release 1.0 but for 1 ps of hold at ss (*Targets against
+  measured results*). The route trials behind that fix,
+  `runs/signoff-12/route_trial.tcl`, run on the routed database of commit
+  67bf715 and are not part of the flow.
+- Commits after 221317b change only comments, documents and records.
 
-The base and ECO databases of this run are byte for byte those of runs
-`signoff-9` and `eco-5`, so the figures of those records hold for release
-1.0 as well.
+Sign-off itself holds these 176 pins only to the SDC's 1 ns, because its
+timer takes no pin in `set_max_transition`. The own check stands in, and
+the row `sram-pin-slew` in `signoff/pending` says so.
 
-**Not met:** the run-time budget (above), and the own clock tree targets,
-which both revisions miss at ss and at ff; `make
-targets` fails on them (4 of 35 targets for the base and 4 of 37 for the
-ECO revision in `signoff-11`). Three attempts have missed them. They
-stand in `signoff/pending` and under *Closed and open*. They are the
-project's own targets, derived in the specification (*Clock trees*). No
-sign-off check fails on them, and setup and hold pass at every corner with
-these trees.
+**Not met:** the run-time budget of `make signoff` (5 h 01 min 36 s in run
+`signoff-11` against 4 h 30 min; run `signoff-12` built the base in parts
+and does not measure it), and the own clock tree targets, which both
+revisions miss at ss and at ff; `make targets` fails on them (4 of 35
+targets for the base and 4 of 37 for the ECO revision in `signoff-12`).
+Three attempts have missed them. They stand in `signoff/pending` and under
+*Closed and open*. They are the project's own targets, derived in the
+specification (*Clock trees*). No sign-off check fails on them, and setup
+and hold pass at every corner with these trees.
 
 The RTL was frozen at commit 3655a22 with the outline (die 2041.155 um by
 3051.730 um, 6.229 mm2, core 2020.78 um by 3030.08 um). It has changed once
@@ -64,32 +75,34 @@ change. The ECO revision is a patch of that RTL (below).
 
 ### Targets against measured results
 
-All figures come from run `signoff-11`, release 1.0, one `make signoff`
-from an empty `build/` in a clean clone of commit f9388f6 (record
-`runs/signoff-11.rst`, sign-off's `report.json` of each revision, `make
-targets`). `runs/signoff.csv` holds both revisions' rows from that run.
+All figures come from run `signoff-12` on commit 221317b (record
+`runs/signoff-12.rst`, sign-off's `report.json` of each revision, `make
+targets`, `make sram_pin_slew`), except the run time, which comes from
+release 1.0's run `signoff-11`. `runs/signoff.csv` holds both revisions'
+rows from `signoff-12`.
 
-| Target | Specification | Base, `signoff-11` | ECO, `signoff-11` |
+| Target | Specification | Base, `signoff-12` | ECO, `signoff-12` |
 |---|---|---|---|
 | Throughput | 8 cycles a point, 10.02 M points/s | 8 cycles, 10.02 M points/s | 8 cycles without grid writes; 8.726 in a load whose every write meets a read |
 | Latency | at most 24 cycles | 24 cycles | 24 cycles |
 | Setup, func | 12.475 ns at ss_100C_1v60, 5% OCV, 0.37 ns uncertainty | +0.415 / +2.742 / +3.656 ns at ss / tt / ff | +0.448 / +2.741 / +3.656 ns |
 | Setup, shift | 50 ns | +15.188 ns at ss | +15.184 ns at ss |
-| Hold, both modes | met at ss, tt and ff | +0.342 / +0.100 / +0.046 ns | +0.341 / +0.089 / +0.040 ns |
+| Hold, both modes | met at ss, tt and ff | +0.341 / +0.100 / +0.046 ns | +0.340 / +0.089 / +0.039 ns |
 | Slew, capacitance, fanout | 1 ns; Liberty's limits | met (19 of 19 items) | met (19 of 19 items) |
+| SRAM address and mask pin slew (own check) | Liberty's 0.04 ns, which no cell meets; held to 0.045 ns | 0.0424 / 0.0281 / 0.0221 ns at ss / tt / ff, none over (sign-off holds them to 1 ns only) | 0.0424 / 0.0281 / 0.0221 ns, none over |
 | Clock slew | 150 ps at tt | 121.58 ps, none over | 121.60 ps, none over |
 | Antennas | none | none | none |
 | Clock tree (own target) | insertion 5.5 / 2.2 ns, spread 0.7 / 0.3 ns at ss / ff | 4.617 to 5.569 ns, 0.951 ns at ss (**missed**); 0.338 ns at ff (**missed**) | 4.618 to 5.569 ns, 0.951 ns at ss (**missed**); 0.339 ns at ff (**missed**) |
 | Port-register skew (own target) | 0.37 ns | `pt_*` 0.435 ns at ss (**missed**) | `pt_*` 0.432 ns at ss (**missed**) |
-| ECO disturbance | at most 150 cells added, 300 moved | | 100 added, 3 moved, 6 removed, 5 resized (goals met) |
-| Size | about 38,000 cells (estimate; locked 76,000) | 67,413 cells at synthesis, 86,477 in the final database | 67,461 cells at synthesis, 86,609 placed |
+| ECO disturbance | at most 150 cells added, 300 moved | | 100 added, 3 moved, 6 removed, 5 resized, 568 nets routed again (goals met) |
+| Size | about 38,000 cells (estimate; locked 76,000) | 67,413 cells at synthesis, 86,477 in the final database | 67,461 cells at synthesis, 86,612 placed |
 | Floorplan | 46%, 1.5:1, taller than wide | 46.0% at the floorplan, core 2020.78 x 3030.08 um, die 6.229 mm2 | same outline (frozen) |
 | IR drop | 3% per rail | 0.062% (1.11 mV) | 0.062% (1.11 mV) |
 | Power | no limit | 204.9 mW on the workload, 99.7 mW of it SRAMs | 205.1 mW |
 | DRC, LVS | clean | 0, clean | 0, clean |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 100%, 100%; 100% and 90% (control) | 100%, 100%; 100% and 90% (control) |
-| Own checks | scan shift, four-state, targets | pass (6,204 flops), pass, 4 of 35 targets missed | pass (6,207 flops), pass, 4 of 37 targets missed |
-| Run time of `make signoff` | 4 h 30 min (base to GDS 2 h 15 min) | 5 h 01 min 36 s for both revisions (**missed**); base to GDS 2 h 07 min | |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 100%, 100%; 100% and 95% (control) | 100%, 100%; 100% and 100% (control) |
+| Own checks | scan shift, four-state, SRAM pin slew, targets | pass (6,204 flops), pass, pass, 4 of 35 targets missed | pass (6,207 flops), pass, pass, 4 of 37 targets missed |
+| Run time of `make signoff` | 4 h 30 min (base to GDS 2 h 15 min) | 5 h 01 min 36 s for both revisions in `signoff-11` (**missed**); base to GDS 2 h 07 min | |
 
 ## Closed and open
 
@@ -108,25 +121,25 @@ Closed:
   global routes (jumpers, then diodes), with a LEF copy of the SRAM that
   carries antenna figures, diodes for what detailed routing leaves, a
   buffer fallback and diodes under long wires; a timing ECO on the routed
-  block that repairs on the extracted parasitics and routes once; fill and
-  GDS.
+  block that repairs on the extracted parasitics, routes an SRAM address
+  or mask pin net over 0.043 ns again inside a straight guide, and routes
+  once; fill and GDS.
 - Release 1.0 (commit f9388f6, tag `v1.0`): one `make signoff` from an
   empty `build/` signed off both revisions with their release bars (run
   `signoff-11`).
-- Base revision: SIGNOFF PASS in run `signoff-11`, 29 checks with `lock`, and
-  SIGNOFF PASS with the release bars, 30 checks. Setup and hold pass in
-  both modes at every corner. Slew, capacitance and fanout pass, and so do
-  clock slew, antennas, DRC, LVS, IR drop and power.
-- ECO revision: SIGNOFF PASS in run `signoff-11`, 30 checks, and SIGNOFF
+- Base revision: SIGNOFF PASS with the release bars in run `signoff-12`,
+  30 checks, and SIGNOFF PASS in its recorded run (run again alone after
+  an out-of-memory kill), 29 checks with `lock`. Setup and hold pass in both modes at
+  every corner. Slew, capacitance and fanout pass, and so do clock slew,
+  antennas, DRC, LVS, IR drop and power.
+- ECO revision: SIGNOFF PASS in run `signoff-12`, 30 checks, and SIGNOFF
   PASS with the release bars, 31 checks, with 100 cells added and 3 moved.
 - Hand-off views of both revisions, built by `make views` and `make
-  eco_views` in the build of runs `signoff-5` and `eco-3`. Runs `signoff-6`
-  and `signoff-9` built the base revision's views again, and run
-  `signoff-11` built the views of both revisions (GDS, LEF, Liberty at three corners,
+  eco_views` in run `signoff-12` (GDS, LEF, Liberty at three corners,
   netlists, SPEF at three corners, SDC of both modes).
-- The own checks: scan shift simulation through every chain and the
-  four-state reset simulation pass on both revisions (*Verification*, *Own
-  checks*).
+- The own checks: scan shift simulation through every chain, the
+  four-state reset simulation and the SRAM pin slew check pass on both
+  revisions (*Verification*, *Own checks*).
 - CI places without the timing-driven passes of global placement. It ran in
   11 min 2 s on a clean clone of commit 3e1940a, 9 min 14 s on commit
   9933248 and 10 min 34 s on commit 2b2240c, each beside a run of the flow
@@ -143,7 +156,7 @@ Open:
   Insertion at ss runs from 4.617 to 5.569 ns against at most 5.5 ns, the
   spread is 0.951 ns at ss against 0.7 ns and 0.338 ns at ff against 0.3
   ns, and the `pt_*` port registers are 0.435 ns apart against the
-  project's 0.37 ns (run `signoff-11`, `make targets`, 4 of 35 targets
+  project's 0.37 ns (run `signoff-12`, `make targets`, 4 of 35 targets
   missed; its ECO revision reads 4.618 to 5.569 ns, 0.951 ns,
   0.339 ns and 0.432 ns). Three attempts have missed these targets: the stock
   balance (`signoff-2`); gate copies per tile, clock nets on met3 and met4
@@ -160,6 +173,12 @@ Open:
   whole-block detailed route, *Design review*, F3) and the DRC of its
   sign-off (70 to 75 min, on the critical path since it cannot start before
   the ECO's GDS). It stands in `signoff/pending` as `release-run-time`.
+- Sign-off holds the 176 SRAM address and mask pins only to the SDC's 1 ns,
+  because the timer takes no pin in `set_max_transition` (STA-0100,
+  "unsupported object type Pin"). The own check `make sram_pin_slew` holds
+  them to 0.045 ns at ss, tt and ff instead (0.0424 ns at worst, run
+  `signoff-12`). The row `sram-pin-slew` in `signoff/pending` starts with
+  `tool:`.
 - The global router's detours round the SRAMs are repaired by buffers, not
   removed (*Design review*, F7, run `flow-5`). At tt and ff the base's worst
   setup path is bank 0's read into `read_data[14]` through twelve wire
@@ -175,10 +194,9 @@ testbench patch `eco/tb.patch`, which make applies to a copy under
 which change the routed base database. The frozen design's RTL, testbench and
 scripts are unchanged, so `make` still builds the base revision.
 
-Release 1.0 (run `signoff-11`) signs off the ECO revision on its own base
-build; its database is byte for byte that of run `eco-5` (record
-`runs/eco-5.rst`), which signed it off first on the base database of
-`signoff-9`. The script `flow/eco.tcl` copies the 52 changed
+Run `signoff-12` signs off the ECO revision on its own base build (record
+`runs/signoff-12.rst`); run `eco-5` signed it off first, on the base
+database of `signoff-9`. The script `flow/eco.tcl` copies the 52 changed
 gates and the three `write_bank` registers. The registers are made as scan
 twins and stitched into existing chains, so the chains hold 6,207 flops. A
 new load more than 100 um from a base register gets a tap buffer beside it
@@ -217,9 +235,9 @@ ends with a line `ci: N passed, N failed`.
 | `make final`, `make gds` | antenna check with diodes under long wires, fill, final database, DEF, netlists, timing reports; GDS |
 | `make views` | hand-off views of the base revision in `build/scc/handoff` |
 | `make eco`, `make eco_signoff`, `make eco_views` | the ECO revision on the routed base database (`build/scc_eco`), its sign-off and own checks, its hand-off views in `build/scc_eco/handoff` |
-| `make signoff` | both revisions from a clean checkout: the base to GDS, then for each revision `signoff run --record` with the own checks and `signoff run --release`, side by side, and its hand-off views; the ECO revision is built on the base database meanwhile. Logs in `build/scc/logs/{signoff,release}_{scc,scc_eco}.log`, verdicts printed at the end |
+| `make signoff` | both revisions from a clean checkout: the base to GDS, then for each revision `signoff run --record` with the own checks and `signoff run --release`, side by side, and its hand-off views, then `sram_pin_slew` on it; the ECO revision is built on the base database meanwhile. Logs in `build/scc/logs/{signoff,release,sram_pin_slew}_{scc,scc_eco}.log`, verdicts printed at the end |
 | `make release` | the two release runs alone, on what is built, in `build/signoff/scc_release` and `build/signoff/scc_eco_release` |
-| `make scan_shift_sim`, `make four_state_sim`, `make targets` | the own checks alone |
+| `make scan_shift_sim`, `make four_state_sim`, `make targets`, `make sram_pin_slew` | the own checks alone |
 | `make eco_room` | setup slack at ss on the inputs of the ECO's compare, on the final base database |
 | `make check_floorplan` | the floorplan and scan targets against the placed database |
 | `make layout_png`, `make final_png` | pictures of the placed and of the routed block |
@@ -257,7 +275,10 @@ from synthesis to GDS (5 h 06 min with the flow of `signoff-7`). Then, side
 by side, the base's two sign-off runs took 77 min each, most of it DRC,
 while the ECO's first stage took 61 min with three detailed routes, its
 repair stage 29 min and its report and GDS 7 min; the ECO's two sign-off
-runs took 70 and 76 min, and the whole run 5 h 01 min 36 s.
+runs took 70 and 76 min, and the whole run 5 h 01 min 36 s. On the faster
+machine of run `signoff-12` the base took 1 h 06 min from synthesis to GDS,
+and each revision's sign-off runs side by side 39 to 45 min
+(`runs/signoff-12/stages.txt`).
 
 ## Layout of the repository
 
