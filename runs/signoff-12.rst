@@ -24,11 +24,13 @@ floorplan:
 The timer takes ``set_max_transition`` only on the design, its ports and
 clocks. So the SDCs keep 1 ns, and the own check ``sram_pin_slew`` holds the
 pins to 0.045 ns at ss, tt and ff on the final database of each revision
-(commit 67bf715 and after). The row ``sram-pin-slew`` in
+(commit 221317b). The row ``sram-pin-slew`` in
 ``signoff/pending`` records that sign-off cannot do it.
 
 The base built from commit 67bf715 (synthesis at 23:16, GDS at 00:22)
-failed the new check at ss:
+failed the new check at ss, run from the working tree before the check was
+committed (the nominal parasitics were not yet written, so its tt session
+failed with ``cannot read``):
 
 ::
 
@@ -45,7 +47,7 @@ routing kept a 21 um detour. Two trials on that routed database:
 
    * - Trial
      - Worst pin at ss
-     - DRC after the route
+     - Router's violations after the route
    * - As built
      - 0.0501 ns (``addr1[1]``)
      - 0
@@ -92,9 +94,8 @@ Verdicts
 
 The base's recorded run lost its ``routing`` check to the kernel's
 out-of-memory killer (``openroad exited with -9``; ``dmesg``: ``Out of
-memory: Killed process 4781 (openroad.bin)``, 11.2 GB), while the base's
-two sign-off runs, the ECO's first stage and the base's views ran side by
-side. Its 28 other checks passed, and the release run on the same database
+memory: Killed process 4781 (openroad.bin)``, 11.2 GB, at 01:13), while
+the base's two sign-off runs and the ECO's first stage ran side by side. Its 28 other checks passed, and the release run on the same database
 passed all 30. The recorded run was then run again alone in the clone
 (``signoff run signoff/scc.toml -j 8 --record``, from 02:31), see the last
 line above.

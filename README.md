@@ -31,8 +31,8 @@ off both:
 
 - Base revision `scc`: **SIGNOFF PASS** with the release bars, 30 checks.
   The recorded run passed 28 checks and lost `routing` to the machine's
-  out-of-memory killer (`openroad exited with -9`, with the ECO's build and
-  views beside it). Run again alone on the same database (`-j 8`, 37 min),
+  out-of-memory killer (`openroad exited with -9`, with the release run and
+  the ECO's build beside it). Run again alone on the same database (`-j 8`, 37 min),
   it passed: **SIGNOFF PASS**, 29 checks with `lock`.
 - ECO revision `scc_eco`: **SIGNOFF PASS**, 30 checks recorded and 31 with
   the release bars; 100 cells added, 3 moved, 6 removed, 5 resized and 568
@@ -147,8 +147,10 @@ Closed:
   did not lie beside the locked limits), and in 5 min 49 s on commit
   f2f41e3 alone on the earlier machine. On commit c09fcc1 it ran in 12 min
   48 s (4 passed, 0 failed, 8 threads, beside the ECO's function checks),
-  and on commit 3962978, the record of release 1.0, in 8 min 52 s (4
-  passed, 0 failed, 8 threads, alone).
+  on commit 3962978, the record of release 1.0, in 8 min 52 s (4 passed, 0
+  failed, 8 threads, alone), and on commit 0575788, the record of run
+  `signoff-12`, in 7 min 25 s (4 passed, 0 failed, 8 threads, beside a
+  rebuild of the base from its timing ECO stage).
 
 Open:
 
