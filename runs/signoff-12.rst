@@ -258,3 +258,10 @@ What was not done
 - The own check reads the flow's extracted parasitics, not sign-off's.
 - The run's base database was not compared with that of ``signoff-11``,
   which was not on this machine. Only the figures above were compared.
+
+Commit bba619d changes the comments of ``flow/eco_timing.tcl``. ``make gds``
+on it in this run's build (03:08 to 03:25) redid the timing ECO stage, with
+the same log lines as above, and wrote ``5_4_eco_timing.odb`` with the same
+MD5 sum as at 221317b (``e0884a98db4b5d90c09560798975edc9``). The final
+stage and the GDS were therefore not redone (``6_final.odb``
+``a2a2f7dd7b7aa3209ca43f97f328f1ce``).

@@ -51,7 +51,11 @@ off both:
   measured results*). The route trials behind that fix,
   `runs/signoff-12/route_trial.tcl`, run on the routed database of commit
   67bf715 and are not part of the flow.
-- Commits after 221317b change only comments, documents and records.
+- Commits after 221317b change only comments, documents and records. `make
+  gds` at commit bba619d, whose timing ECO script differs from 221317b's in
+  comments only, redid that stage in the run's build and wrote a
+  `5_4_eco_timing.odb` with the same MD5 sum, so the later stages were not
+  redone and the run's databases are those of the current commit.
 
 Sign-off itself holds these 176 pins only to the SDC's 1 ns, because its
 timer takes no pin in `set_max_transition`. The own check stands in, and
