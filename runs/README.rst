@@ -332,7 +332,7 @@ count of the kit's deck on the GDS.
      - 762,755
      - ``eco-5.rst``
    * - ``signoff-11``
-     - f9388f6 (``v1.0``)
+     - f9388f6 (release 1.0)
      - release 1.0: ``make signoff`` in a clean clone beside the locked limits from an empty ``build/``, 5 h 01 min 36 s (budget 4 h 30 min; base to GDS 2 h 07 min). SIGNOFF PASS ``scc`` (29 recorded, 30 with the release bars) and ``scc_eco`` (30 recorded, 31 with the release bars); scan shift and four-state pass on both; own targets 4 of 35 and 4 of 37 missed (clock); views of both built. Base and ECO databases identical to ``signoff-9``'s and ``eco-5``'s
      - +0.415 (base), +0.448 (ECO), sign-off, ss
      - 0

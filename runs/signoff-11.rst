@@ -30,7 +30,8 @@ exited with status 2 (``make: *** [Makefile:243: signoff] Error 1``) for
 the one own check that failed, ``make targets``, on each revision: the four
 clock targets that stand in ``signoff/pending`` (``targets-clock-tree``,
 ``targets-port-skew``). Every other part passed. This run is release 1.0,
-with those two rows open, and commit f9388f6 is tagged ``v1.0``.
+with those two rows open. The repository carries no tag for it, and the
+release is known by its commit, f9388f6.
 
 The run missed its budget of 4 h 30 min by 32 min; the base alone met its
 budget of 2 h 15 min (2 h 07 min). See *Stage times*.

@@ -43,7 +43,7 @@ off both:
   `make targets` misses the four clock targets on each (below). `make
   signoff` ended with status 2, for those misses and for the base's lost
   recorded run.
-- Against release 1.0 (commit f9388f6, tagged `v1.0`, run `signoff-11`) the
+- Against release 1.0 (commit f9388f6, run `signoff-11`) the
   base changes in the route of bank 0's `addr1[1]` net. It read 0.050 ns at
   ss over a 55 um detour of its global route, and the timing ECO now routes
   such a net again inside a straight guide. The base's sign-off figures
@@ -128,7 +128,7 @@ Closed:
   block that repairs on the extracted parasitics, routes an SRAM address
   or mask pin net over 0.043 ns again inside a straight guide, and routes
   once; fill and GDS.
-- Release 1.0 (commit f9388f6, tag `v1.0`): one `make signoff` from an
+- Release 1.0 (commit f9388f6): one `make signoff` from an
   empty `build/` signed off both revisions with their release bars (run
   `signoff-11`).
 - Base revision: SIGNOFF PASS with the release bars in run `signoff-12`,
