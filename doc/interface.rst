@@ -122,10 +122,10 @@ A transfer takes place at a rising edge of ``clk`` where ``clu_valid`` and
 ``clu_ready`` is high only while all of these hold: ``rst_n`` is high,
 ``CTRL.ENABLE`` is set, the stall register will be clear in the next cycle,
 and at least ``N`` unstalled cycles have passed since the last transfer, where
-a transfer before the last edge that sampled ``rst_n`` low does not count. The
-block therefore accepts at most one cluster every ``N`` cycles. ``clu_ready``
-may fall while ``clu_valid`` is low, and it never depends combinationally on
-``clu_valid``. ``clu_valid`` may fall without a transfer.
+a transfer at or before the last edge that sampled ``rst_n`` low does not
+count. The block therefore accepts at most one cluster every ``N`` cycles.
+``clu_ready`` may fall while ``clu_valid`` is low, and it never depends
+combinationally on ``clu_valid``. ``clu_valid`` may fall without a transfer.
 
 Point output
 ------------
