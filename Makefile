@@ -22,6 +22,7 @@ STAMP_DIR = $(BUILD)/stamps
 export NETLIST = $(BUILD)/1_synth.v
 export SRAM_LEF = $(BUILD)/views/$(SRAM).lef
 export SRAM_LIB = $(BUILD)/views/$(SRAM).lib
+SIGNOFF_SRAM_LIB = build/scc/views/$(SRAM)_signoff.lib
 VIEWS = $(SRAM_LEF) $(SRAM_LIB)
 COMMON = flow/load.tcl flow/rc.tcl $(FUNC_SDC)
 KIT = $(TECH_LEF) $(CELL_LEF) $(SLOW_LIB) $(FAST_LIB)
@@ -45,11 +46,22 @@ gds: $(BUILD)/6_final.gds
 
 # RUN-TIME VIEWS
 # The SRAM Liberty limits its address and mask pins to 0.04 ns, which stops
-# repair_design at the slow corner. The flow reads a copy without that limit,
-# and the own check sram_pin_slew holds those pins to 0.045 ns instead.
+# repair_design at the slow corner. The flow reads a copy without that limit.
+# Sign-off's copy below and the own check sram_pin_slew hold those pins to
+# the specification's 0.045 ns.
 $(SRAM_LIB): $(SRAM_LIB_KIT)
 	@mkdir -p $(@D)
 	sed -e '/max_transition *: *0.04 *;/d' $< > $@
+
+# Sign-off reads a copy of the SRAM Liberty whose address and mask pins are
+# limited to 0.045 ns in place of 0.04 ns, the specification's limit for
+# them (Memories), so that its electrical check holds them to it at every
+# corner. The copy differs from the kit's view in those three lines only.
+$(SIGNOFF_SRAM_LIB): $(SRAM_LIB_KIT)
+	@mkdir -p $(@D)
+	sed -e 's/^\( *max_transition *: *\)0\.04 *;/\10.045 ;/' $< > $@.tmp
+	test "$$(diff $< $@.tmp | grep -c '^> *max_transition *: *0.045 ;$$')" = 3
+	mv $@.tmp $@
 
 # The SRAM LEF has no antenna figures, so its input pins get a gate area that
 # lets the router and check_antennas protect the nets into them, and its
@@ -239,7 +251,7 @@ include scripts/own_checks.mk
 # and the verdicts are printed at the end. Fails if any part fails.
 SIGNOFF_JOBS ?= 5
 RELEASE_JOBS ?= 4
-signoff: $(BUILD)/6_final.gds
+signoff: $(BUILD)/6_final.gds $(SIGNOFF_SRAM_LIB)
 	@mkdir -p $(LOG_DIR)
 	status=0; \
 	$(MAKE) signoff_base > $(LOG_DIR)/signoff_scc.log 2>&1 & record=$$!; \
@@ -251,7 +263,7 @@ signoff: $(BUILD)/6_final.gds
 	$(MAKE) signoff_verdicts; \
 	exit $$status
 
-signoff_base: $(BUILD)/6_final.gds
+signoff_base: $(BUILD)/6_final.gds $(SIGNOFF_SRAM_LIB)
 	status=0; \
 	signoff run signoff/scc.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) scan_shift_sim || status=1; \
@@ -259,11 +271,11 @@ signoff_base: $(BUILD)/6_final.gds
 	$(MAKE) targets || status=1; \
 	exit $$status
 
-release_scc: $(BUILD)/6_final.gds
+release_scc: $(BUILD)/6_final.gds $(SIGNOFF_SRAM_LIB)
 	signoff run signoff/scc.toml --release -j $(RELEASE_JOBS) --out build/signoff/scc_release
 
 # The ECO revision's database, then its two sign-off runs and its views.
-eco_signoff_all: $(BUILD)/6_final.gds
+eco_signoff_all: $(BUILD)/6_final.gds $(SIGNOFF_SRAM_LIB)
 	$(MAKE) eco
 	status=0; \
 	$(MAKE) eco_signoff > $(LOG_DIR)/signoff_scc_eco.log 2>&1 & record=$$!; \
@@ -274,7 +286,7 @@ eco_signoff_all: $(BUILD)/6_final.gds
 	wait $$record || status=1; wait $$release || status=1; \
 	exit $$status
 
-release_scc_eco:
+release_scc_eco: $(SIGNOFF_SRAM_LIB)
 	signoff run signoff/scc_eco.toml --release -j $(RELEASE_JOBS) --out build/signoff/scc_eco_release
 
 signoff_verdicts:
@@ -285,7 +297,7 @@ signoff_verdicts:
 	for log in sram_pin_slew_scc sram_pin_slew_scc_eco; do echo "$$log:"; grep -h -E '^(PASS|FAIL)  sram_pin_slew' $(LOG_DIR)/$$log.log; done
 
 # Both release runs side by side on what make signoff built.
-release:
+release: $(SIGNOFF_SRAM_LIB)
 	@mkdir -p $(LOG_DIR)
 	status=0; \
 	$(MAKE) release_scc > $(LOG_DIR)/release_scc.log 2>&1 & base=$$!; \

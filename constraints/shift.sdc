@@ -34,8 +34,11 @@ set_max_transition 1.0 [current_design]
 # sky130_fd_sc_hd driver meets at ss_100C_1v60: the clkinv_16 fixed at each
 # pin and driven by a buf_12 reaches 0.040 to 0.043 ns (sign-off electrical
 # check of run signoff-2). Those pins are held to 0.045 ns, that figure with
-# 2 ps of margin, by the own check sram_pin_slew at ss, tt and ff, because the
-# timer takes set_max_transition only on the design, its ports and clocks.
+# 2 ps of margin. The timer takes set_max_transition only on the design, its
+# ports and clocks, so that limit is not set here: sign-off reads it from its
+# copy of the SRAM view (signoff/scc.toml), and the own check sram_pin_slew
+# holds it at ss, tt and ff on the flow's parasitics. The flow reads a copy
+# of the view without the pins' limit (see the Makefile).
 
 # PORT DELAYS
 # Every port is given half the shift period against the clock of its

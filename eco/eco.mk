@@ -117,7 +117,7 @@ $(ECO_BUILD)/7_eco.gds: $(ECO_STAMP_DIR)/gds $(ECO_REPORT_DIR)/eco_timing.txt
 # The whole sign-off of the ECO revision, then the own checks on its netlist
 # and database. The target script also compares the macros and the power
 # grid with the base database.
-eco_signoff: $(ECO_BUILD)/7_eco.gds
+eco_signoff: $(ECO_BUILD)/7_eco.gds $(SIGNOFF_SRAM_LIB)
 	status=0; \
 	signoff run signoff/scc_eco.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) scan_shift_sim SCAN_NETLIST=$(ECO_BUILD)/7_eco.v SCAN_CHAINS_REPORT=$(ECO_REPORT_DIR)/scan_chains.txt \

@@ -11,21 +11,18 @@ gds = "build/scc_eco/7_eco.gds"
 # MACROS
 # The kit's LEF has no antenna figures, so the flow writes a copy with a gate
 # area on every input pin (see the Makefile), and sign-off reads that copy.
+# The kit's Liberty view (typical only) limits the address and mask pins to
+# 0.04 ns, which is 0.03 ns in the cell library's 20% to 80% terms and which
+# no sky130_fd_sc_hd driver meets at ss_100C_1v60: the strongest inverter
+# (clkinv_16), placed at the pin and driven by a buf_12, reaches 0.040 to
+# 0.043 ns (run signoff-2). The specification limits these pins to 0.045 ns
+# (Memories). Sign-off reads a copy of the view that differs from the kit's
+# in those three limits only (see the Makefile), and so holds the 176 pins to
+# 0.045 ns at every corner.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/scc/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
-
-# SRAM PIN SLEW
-# The address and mask pins of the SRAM's Liberty view allow 0.04 ns, which
-# is 0.03 ns in the cell library's 20% to 80% terms. At ss_100C_1v60 the
-# strongest inverter (clkinv_16), placed at the pin and driven by a buf_12,
-# reaches 0.040 to 0.043 ns (run signoff-2). Sign-off holds these pins to
-# the SDC's 1 ns, because the timer takes set_max_transition only on the
-# design, its ports and clocks. The own check sram_pin_slew (make
-# sram_pin_slew) holds them to 0.045 ns at ss, tt and ff.
-[[timing.macro_pin]]
-name = ["g_bank*.u_bank.u_sram/addr0*", "g_bank*.u_bank.u_sram/addr1*", "g_bank*.u_bank.u_sram/wmask0*"]
-reason = "the SRAM view's 0.04 ns slew limit on address and mask pins is met by no sky130_fd_sc_hd driver at ss_100C_1v60 (best 0.040 to 0.043 ns from a placed clkinv_16, run signoff-2); held to 0.045 ns at ss, tt and ff by the own check sram_pin_slew, since the timer takes no pin in set_max_transition"
+lib = { typical = "build/scc/views/sky130_sram_2kbyte_1rw1r_32x512_8_signoff.lib" }
 
 # STRUCTURE
 # Every register reads these four bits as zero: the identity register holds
