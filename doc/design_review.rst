@@ -96,10 +96,11 @@ before the RTL was written. The last column names the testbench run
        check of ``signoff-2``: 154 of the 176 pins read 0.040 to 0.043 ns at
        ss against the view's 0.04 ns. Own check ``sram_pin_slew`` in
        ``signoff-12``: 0.0393 to 0.0424 ns at ss, 0.0281 ns at tt and
-       0.0221 ns at ff at worst, on both revisions. Sign-off holds these pins
-       only to the SDC's 1 ns under ``[[timing.macro_pin]]``, because its
-       timer takes no pin in ``set_max_transition`` (``signoff/pending``,
-       ``sram-pin-slew``)
+       0.0221 ns at ff at worst, on both revisions. Sign-off's
+       ``electrical`` check holds these pins to 0.045 ns through its copy of
+       the SRAM view: in ``signoff-13`` the worst pin reads 0.0424 ns at ss,
+       0.0280 ns at tt and 0.0221 ns at ff against 0.045 ns, on both
+       revisions
    * - R10
      - A scan shift writes random words into the grid.
      - minor
@@ -600,7 +601,10 @@ review itself. The trials that followed are runs ``flow-3`` and
        remain (7 nets, then 1); in release 1.0 (run ``signoff-11``, 6
        threads) the first stage took 56.5 min, 34.6 min of it after its
        route, and the whole ``make signoff`` 5 h 01 min 36 s against 4 h
-       30 min
+       30 min. On the faster machine of run ``signoff-13`` (12 threads, ECO
+       6) the same stage took 33 min with the same three detailed routes,
+       the repair stage 16 min, and the whole ``make signoff`` 3 h 12 min
+       15 s, within the budget; the rounds remain
    * - F4
      - The ECO revision's setup margin at ss is +0.041 ns against +0.386 ns
        for the base, and ``runs/eco-3/`` holds no path report.

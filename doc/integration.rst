@@ -17,7 +17,10 @@ for lack of memory on the machine. The ECO revision, built on that base,
 passes its recorded run (SIGNOFF PASS, 30 checks) and its release run
 (SIGNOFF PASS, 31 checks). ``make views`` and ``make eco_views`` wrote the
 hand-off views of both revisions from those databases (see *Hand-off
-views* and *Revisions*).
+views* and *Revisions*). Run signoff-13, one ``make signoff`` of commit
+8c0acaf from an empty build, wrote final databases of both revisions with
+the same MD5 sums, and its four sign-off runs pass with the same figures, so
+the figures below are also that run's.
 
 Pins
 ----
@@ -75,14 +78,14 @@ output pin to its capturing register. The minimum delay is 0 ns. The slacks
 are the block's margins beyond the budgets, with a buf_4 driver and 10 fF on
 each port.
 
-We measured them with OpenSTA on the routed databases of run signoff-12,
+They were measured with OpenSTA on the routed databases of run signoff-12,
 one corner at a time, with the parasitics the flow extracted for that corner
 and the SDC of the mode. The parasitics must be read ahead of the SDC,
 because the SDC takes the register nearest the mean arrival as the
 reference of every port delay. With the order reversed it chooses that
 register without parasitics, and the port slacks at ss move by up to
 0.21 ns. The worst output slacks that sign-off reports at ss and ff, and
-its ``s_axi_araddr`` path at ss, differ from ours by less than 2 ps in both
+its ``s_axi_araddr`` path at ss, differ from these by less than 2 ps in both
 revisions.
 
 .. list-table::
@@ -373,10 +376,12 @@ of the block's Liberty models depend on the typical view only through that
 load. DRC and LVS treat the macros as black boxes.
 
 The SRAM address and mask pins (``addr0``, ``addr1``, ``wmask0``) are held
-to 0.045 ns of slew at ss, tt and ff by the project's own check ``make
-sram_pin_slew``, while sign-off holds them only to the SDC's 1 ns, and in
-run signoff-12 the worst of the 176 pins reads 0.0424 ns at ss, 0.0281 ns
-at tt and 0.0221 ns at ff in both revisions.
+to 0.045 ns of slew at ss, tt and ff, by sign-off, which reads a copy of the
+macro's Liberty view with that limit in place of 0.04 ns, and by the
+project's own check ``make sram_pin_slew``. In run signoff-13 the worst
+of the 176 pins reads 0.0424 ns at ss, 0.0281 ns at tt and 0.0221 ns at ff
+in both revisions (own check; sign-off reads 0.0280 ns at tt on its own
+extraction).
 
 Register map
 ------------

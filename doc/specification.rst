@@ -210,7 +210,9 @@ clkinv_16 fixed at the pin with a buf_12 beside it as its driver. A net whose
 pin reads over 0.043 ns at ss after the detailed route is routed again
 straight to its pin in the timing ECO. These pins are held to 0.045 ns at ss, tt and
 ff, the best slew of such a driver at ss (0.040 to 0.043 ns in run
-signoff-2) with 2 ps of margin (*Verification*, *Own checks*).
+signoff-2) with 2 ps of margin. Sign-off holds them to that limit through a
+copy of the macro's Liberty view with 0.045 ns in place of 0.04 ns, and so
+does the own check ``sram_pin_slew`` (*Verification*, *Own checks*).
 
 The macro's LEF gives its pins no antenna figures, so a net whose only gates
 are SRAM pins would pass any antenna check. The flow writes a copy of the LEF

@@ -280,9 +280,11 @@ with 1 on any failure, a missing input or a tool that does not finish.
   nominal ones from the hand-off views), one session per corner, with the
   cell library of the corner and the kit's SRAM view. The limit is the best
   slew of a clkinv_16 placed at the pin at ss with 2 ps of margin (SDC,
-  slew limit). Sign-off holds these pins only to the SDC's 1 ns, because its
-  timer takes no pin in ``set_max_transition`` (``signoff/pending``, row
-  ``sram-pin-slew``). The check writes every pin's slew to
+  slew limit). Sign-off's ``electrical`` check holds the same pins to the
+  same limit on its own extraction, since it reads a copy of the SRAM view
+  with 0.045 ns in place of 0.04 ns (``signoff/scc.toml``, *Macros*); the
+  timer takes no pin in ``set_max_transition``, so the SDC cannot carry the
+  limit. The check writes every pin's slew to
   ``checks/sram_pin_slew_CORNER.txt`` in the revision's build folder. It
   fails on a pin over the limit, on a pin count other than 176, on a pin
   without a slew and on a missing file. ``make signoff`` runs it on each
@@ -294,7 +296,16 @@ with 1 on any failure, a missing input or a tool that does not finish.
   exits with 1. With that database's nominal parasitics not yet written, the
   tt session prints ``cannot read`` and fails. On both revisions of run
   ``signoff-12`` (commit 221317b) it passes: 0.0393 to 0.0424 ns at ss,
-  0.0260 to 0.0281 ns at tt and 0.0205 to 0.0221 ns at ff.
+  0.0260 to 0.0281 ns at tt and 0.0205 to 0.0221 ns at ff. Run
+  ``signoff-13`` (commit 8c0acaf) gives the same figures on both
+  revisions, and sign-off's ``electrical`` check there reads 0.0424 ns at
+  ss, 0.0280 ns at tt and 0.0221 ns at ff at worst against 0.045 ns.
+
+The Makefile's rule for sign-off's copy of the SRAM view stops unless
+exactly the three address and mask limits differ from the kit's view. Given
+an empty file in place of the view (``SRAM_LIB_KIT=FILE`` on make's
+command line), its test fails, make stops with an error and the copy is not
+written.
 
 ECO revision
 ------------

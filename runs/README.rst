@@ -351,3 +351,13 @@ count of the kit's deck on the GDS.
      - 0
      - 761,459 (base), 762,737 (ECO)
      - ``signoff-12.rst``
+   * - ``signoff-13``
+     - 8c0acaf
+     - ``make signoff`` in a clean clone beside the locked limits from an empty ``build/``, 3 h 12 min 15 s (budget 4 h 30 min; base to GDS 1 h 29 min). Sign-off reads a copy of the SRAM view with 0.045 ns on the address and mask pins and holds them to it (worst 0.0424 ns at ss). SIGNOFF PASS ``scc`` (29 recorded, 30 with the release bars) and ``scc_eco`` (30 recorded, 31 with the release bars); scan shift, four-state and ``sram_pin_slew`` pass on both; own targets 4 of 35 and 4 of 37 missed (clock). Final databases identical to ``signoff-12``'s
+     - +0.415 (base), +0.448 (ECO), sign-off, ss
+     - 0
+     - +0.046 (base), +0.039 (ECO), ff, sign-off
+     - 0
+     - 0
+     - 761,459 (base), 762,737 (ECO)
+     - ``signoff-13.rst``

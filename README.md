@@ -13,7 +13,8 @@ of the space-charge corrector*, *Integration of the space-charge corrector*,
 ![routed block](runs/signoff-12/layout.png)
 
 The picture is the routed base revision of run `signoff-12` (`make
-final_png`). The macros sit in
+final_png`); run `signoff-13` built the same database and the same picture.
+The macros sit in
 the north, with their read edges in red and the pin cells in yellow. The logic
 band fills the south and the central channel between the macro columns, with
 cells in blue and registers in orange. The signal routing is drawn faintly.
@@ -21,55 +22,44 @@ Fill, taps and the power straps are left out.
 
 ## Status
 
-**Both revisions hold the SRAM address and mask pins to 0.045 ns of slew and
-pass sign-off.** Run `signoff-12` (record `runs/signoff-12.rst`) ran in a
-clean clone beside the locked limits, with `build/` a link to an empty
-folder. It built the base from synthesis to GDS at commit 67bf715, then
-again from the timing ECO stage on at commit 221317b, and ran `make
-signoff` on 221317b, which built the ECO revision on that base and signed
-off both:
+**Both revisions pass sign-off, with the SRAM address and mask pins held to
+0.045 ns by sign-off itself, and `make signoff` meets its run-time budget.**
+Run `signoff-13` (record `runs/signoff-13.rst`) is one `make signoff` of
+commit 8c0acaf in a clean clone beside the locked limits, with `build/` a
+link to an empty folder. It built the base from synthesis to GDS, built
+the ECO revision on it and signed off both in **3 h 12 min 15 s** against
+4 h 30 min:
 
-- Base revision `scc`: **SIGNOFF PASS** with the release bars, 30 checks.
-  The recorded run passed 28 checks and lost `routing` to the machine's
-  out-of-memory killer (`openroad exited with -9`, with the release run and
-  the ECO's build beside it). Run again alone on the same database (`-j 8`, 37 min),
-  it passed: **SIGNOFF PASS**, 29 checks with `lock`.
-- ECO revision `scc_eco`: **SIGNOFF PASS**, 30 checks recorded and 31 with
-  the release bars; 100 cells added, 3 moved, 6 removed, 5 resized and 568
-  nets routed again against the base.
+- Base revision `scc`: **SIGNOFF PASS** in the recorded run (29 checks)
+  and with the release bars (30 checks).
+- ECO revision `scc_eco`: **SIGNOFF PASS** in the recorded run (30 checks)
+  and with the release bars (31 checks); 100 cells added, 3 moved, 6
+  removed, 5 resized and 568 nets routed again against the base.
+- Sign-off reads a copy of the SRAM's Liberty view whose address and mask
+  pins allow the specification's 0.045 ns in place of the kit's 0.04 ns,
+  which no sky130_fd_sc_hd driver meets at ss (specification, *Memories*).
+  Its `electrical` check reads at worst 0.0424 ns at ss, 0.0280 ns at tt
+  and 0.0221 ns at ff on both revisions. The own check `sram_pin_slew`
+  agrees on the flow's parasitics (0.0424 / 0.0281 / 0.0221 ns).
 - Own checks: the scan shift and four-state simulations pass on both
-  revisions. `sram_pin_slew` passes on both: the 176 pins read at most
-  0.0424 ns at ss, 0.0281 ns at tt and 0.0221 ns at ff against 0.045 ns.
-  `make targets` misses the four clock targets on each (below). `make
-  signoff` ended with status 2, for those misses and for the base's lost
-  recorded run.
-- Against release 1.0 (commit f9388f6, run `signoff-11`) the
-  base changes in the route of bank 0's `addr1[1]` net. It read 0.050 ns at
-  ss over a 55 um detour of its global route, and the timing ECO now routes
-  such a net again inside a straight guide. The base's sign-off figures
-  equal those of release 1.0 but for 1 ps of hold at ss (*Targets against
-  measured results*). The route trials behind that fix,
-  `runs/signoff-12/route_trial.tcl`, run on the routed database of commit
-  67bf715 and are not part of the flow.
-- Commits after 221317b change only comments, documents and records. `make
-  gds` at commit bba619d, whose timing ECO script differs from 221317b's in
-  comments only, redid that stage in the run's build and wrote a
-  `5_4_eco_timing.odb` with the same MD5 sum, so the later stages were not
-  redone and the run's databases are those of the current commit.
+  revisions, and so does `sram_pin_slew`. `make targets` misses the four
+  clock targets on each (below), so `make signoff` ended with status 2.
+- The final databases of both revisions have the same MD5 sums as those of
+  run `signoff-12` (commit 221317b), so every layout figure equals that
+  run's. Against release 1.0 (commit f9388f6, run `signoff-11`) the base
+  changes in the route of bank 0's `addr1[1]` net: the timing ECO routes an
+  SRAM pin net over 0.043 ns at ss again inside a straight guide. The route
+  trials behind that fix, `runs/signoff-12/route_trial.tcl`, run on the
+  routed database of commit 67bf715 and are not part of the flow.
+- The commits after 8c0acaf change only documents and records.
 
-Sign-off itself holds these 176 pins only to the SDC's 1 ns, because its
-timer takes no pin in `set_max_transition`. The own check stands in, and
-the row `sram-pin-slew` in `signoff/pending` says so.
-
-**Not met:** the run-time budget of `make signoff` (5 h 01 min 36 s in run
-`signoff-11` against 4 h 30 min; run `signoff-12` built the base in parts
-and does not measure it), and the own clock tree targets, which both
-revisions miss at ss and at ff; `make targets` fails on them (4 of 35
-targets for the base and 4 of 37 for the ECO revision in `signoff-12`).
-Three attempts have missed them. They stand in `signoff/pending` and under
-*Closed and open*. They are the project's own targets, derived in the
-specification (*Clock trees*). No sign-off check fails on them, and setup
-and hold pass at every corner with these trees.
+**Not met:** the own clock tree targets, which both revisions miss at ss
+and at ff; `make targets` fails on them (4 of 35 targets for the base and 4
+of 37 for the ECO revision in `signoff-13`). Three attempts have missed
+them. They stand in `signoff/pending` and under *Closed and open*. They are
+the project's own targets, derived in the specification (*Clock trees*).
+No sign-off check fails on them, and setup and hold pass at every corner
+with these trees.
 
 The RTL was frozen at commit 3655a22 with the outline (die 2041.155 um by
 3051.730 um, 6.229 mm2, core 2020.78 um by 3030.08 um). It has changed once
@@ -79,13 +69,12 @@ change. The ECO revision is a patch of that RTL (below).
 
 ### Targets against measured results
 
-All figures come from run `signoff-12` on commit 221317b (record
-`runs/signoff-12.rst`, sign-off's `report.json` of each revision, `make
-targets`, `make sram_pin_slew`), except the run time, which comes from
-release 1.0's run `signoff-11`. `runs/signoff.csv` holds both revisions'
-rows from `signoff-12`.
+All figures come from run `signoff-13` on commit 8c0acaf (record
+`runs/signoff-13.rst`, sign-off's `report.json` of each revision, `make
+targets`, `make sram_pin_slew`). `runs/signoff.csv` holds both revisions'
+rows, which that run's recorded runs left unchanged from `signoff-12`.
 
-| Target | Specification | Base, `signoff-12` | ECO, `signoff-12` |
+| Target | Specification | Base, `signoff-13` | ECO, `signoff-13` |
 |---|---|---|---|
 | Throughput | 8 cycles a point, 10.02 M points/s | 8 cycles, 10.02 M points/s | 8 cycles without grid writes; 8.726 in a load whose every write meets a read |
 | Latency | at most 24 cycles | 24 cycles | 24 cycles |
@@ -93,7 +82,7 @@ rows from `signoff-12`.
 | Setup, shift | 50 ns | +15.188 ns at ss | +15.184 ns at ss |
 | Hold, both modes | met at ss, tt and ff | +0.341 / +0.100 / +0.046 ns | +0.340 / +0.089 / +0.039 ns |
 | Slew, capacitance, fanout | 1 ns; Liberty's limits | met (19 of 19 items) | met (19 of 19 items) |
-| SRAM address and mask pin slew (own check) | Liberty's 0.04 ns, which no cell meets; held to 0.045 ns | 0.0424 / 0.0281 / 0.0221 ns at ss / tt / ff, none over (sign-off holds them to 1 ns only) | 0.0424 / 0.0281 / 0.0221 ns, none over |
+| SRAM address and mask pin slew | 0.045 ns (Liberty's 0.04 ns, which no cell meets) | sign-off 0.0424 / 0.0280 / 0.0221 ns at ss / tt / ff; own check 0.0424 / 0.0281 / 0.0221 ns; none over | the same |
 | Clock slew | 150 ps at tt | 121.58 ps, none over | 121.60 ps, none over |
 | Antennas | none | none | none |
 | Clock tree (own target) | insertion 5.5 / 2.2 ns, spread 0.7 / 0.3 ns at ss / ff | 4.617 to 5.569 ns, 0.951 ns at ss (**missed**); 0.338 ns at ff (**missed**) | 4.618 to 5.569 ns, 0.951 ns at ss (**missed**); 0.339 ns at ff (**missed**) |
@@ -104,9 +93,9 @@ rows from `signoff-12`.
 | IR drop | 3% per rail | 0.062% (1.11 mV) | 0.062% (1.11 mV) |
 | Power | no limit | 204.9 mW on the workload, 99.7 mW of it SRAMs | 205.1 mW |
 | DRC, LVS | clean | 0, clean | 0, clean |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 100%, 100%; 100% and 95% (control) | 100%, 100%; 100% and 100% (control) |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 100%, 100%; 100% and 95% (control) | 100%, 100%; 100% and 95% (control; 100% in the release run) |
 | Own checks | scan shift, four-state, SRAM pin slew, targets | pass (6,204 flops), pass, pass, 4 of 35 targets missed | pass (6,207 flops), pass, pass, 4 of 37 targets missed |
-| Run time of `make signoff` | 4 h 30 min (base to GDS 2 h 15 min) | 5 h 01 min 36 s for both revisions in `signoff-11` (**missed**); base to GDS 2 h 07 min | |
+| Run time of `make signoff` | 4 h 30 min (base to GDS 2 h 15 min) | 3 h 12 min 15 s for both revisions; base to GDS 1 h 29 min | |
 
 ## Closed and open
 
@@ -130,16 +119,26 @@ Closed:
   once; fill and GDS.
 - Release 1.0 (commit f9388f6): one `make signoff` from an
   empty `build/` signed off both revisions with their release bars (run
-  `signoff-11`).
-- Base revision: SIGNOFF PASS with the release bars in run `signoff-12`,
-  30 checks, and SIGNOFF PASS in its recorded run (run again alone after
-  an out-of-memory kill), 29 checks with `lock`. Setup and hold pass in both modes at
-  every corner. Slew, capacitance and fanout pass, and so do clock slew,
+  `signoff-11`). Release 1.1 (commit 8c0acaf) did the same within the
+  run-time budget, with sign-off holding the SRAM address and mask pins to
+  0.045 ns (run `signoff-13`). Neither has a tag in the repository; each is
+  known by its commit.
+- Base revision: SIGNOFF PASS in run `signoff-13`, 29 checks with `lock`,
+  and SIGNOFF PASS with the release bars, 30 checks. Setup and hold pass in
+  both modes at every corner. Slew, capacitance and fanout pass, the SRAM
+  address and mask pins at 0.045 ns among them, and so do clock slew,
   antennas, DRC, LVS, IR drop and power.
-- ECO revision: SIGNOFF PASS in run `signoff-12`, 30 checks, and SIGNOFF
+- ECO revision: SIGNOFF PASS in run `signoff-13`, 30 checks, and SIGNOFF
   PASS with the release bars, 31 checks, with 100 cells added and 3 moved.
+- The run time of `make signoff`: 3 h 12 min 15 s from an empty `build/`
+  for both revisions in run `signoff-13`, against 4 h 30 min, and 1 h 29
+  min for the base to GDS against 2 h 15 min. Runs `signoff-7` to
+  `signoff-11` missed the budget on an earlier, slower machine (5 h 01 min
+  36 s in `signoff-11` on the same flow but for the SRAM pin reroute);
+  the ECO's build after the base's GDS and its sign-off still set the run's
+  length (*Design review*, F3).
 - Hand-off views of both revisions, built by `make views` and `make
-  eco_views` in run `signoff-12` (GDS, LEF, Liberty at three corners,
+  eco_views` in run `signoff-13` (GDS, LEF, Liberty at three corners,
   netlists, SPEF at three corners, SDC of both modes).
 - The own checks: scan shift simulation through every chain, the
   four-state reset simulation and the SRAM pin slew check pass on both
@@ -162,7 +161,7 @@ Open:
   Insertion at ss runs from 4.617 to 5.569 ns against at most 5.5 ns, the
   spread is 0.951 ns at ss against 0.7 ns and 0.338 ns at ff against 0.3
   ns, and the `pt_*` port registers are 0.435 ns apart against the
-  project's 0.37 ns (run `signoff-12`, `make targets`, 4 of 35 targets
+  project's 0.37 ns (run `signoff-13`, `make targets`, 4 of 35 targets
   missed; its ECO revision reads 4.618 to 5.569 ns, 0.951 ns,
   0.339 ns and 0.432 ns). Three attempts have missed these targets: the stock
   balance (`signoff-2`); gate copies per tile, clock nets on met3 and met4
@@ -171,20 +170,6 @@ Open:
   placement estimates, and the spread grows after routing. No stage
   balances the routed tree. Both rows stand in `signoff/pending`. Setup and
   hold pass at every corner with these trees.
-- The run time of `make signoff`: 5 h 01 min 36 s in run `signoff-11`
-  against a budget of 4 h 30 min. Four runs have missed it, each after a
-  different change to the flow (`signoff-7`, `signoff-8`, `signoff-9`,
-  `signoff-11`). What limits it: the ECO revision's build after the base's
-  GDS (1 h 37 min; its first stage's two antenna rounds are each a
-  whole-block detailed route, *Design review*, F3) and the DRC of its
-  sign-off (70 to 75 min, on the critical path since it cannot start before
-  the ECO's GDS). It stands in `signoff/pending` as `release-run-time`.
-- Sign-off holds the 176 SRAM address and mask pins only to the SDC's 1 ns,
-  because the timer takes no pin in `set_max_transition` (STA-0100,
-  "unsupported object type Pin"). The own check `make sram_pin_slew` holds
-  them to 0.045 ns at ss, tt and ff instead (0.0424 ns at worst, run
-  `signoff-12`). The row `sram-pin-slew` in `signoff/pending` starts with
-  `tool:`.
 - The global router's detours round the SRAMs are repaired by buffers, not
   removed (*Design review*, F7, run `flow-5`). At tt and ff the base's worst
   setup path is bank 0's read into `read_data[14]` through twelve wire
@@ -200,8 +185,8 @@ testbench patch `eco/tb.patch`, which make applies to a copy under
 which change the routed base database. The frozen design's RTL, testbench and
 scripts are unchanged, so `make` still builds the base revision.
 
-Run `signoff-12` signs off the ECO revision on its own base build (record
-`runs/signoff-12.rst`); run `eco-5` signed it off first, on the base
+Run `signoff-13` signs off the ECO revision on its own base build (record
+`runs/signoff-13.rst`); run `eco-5` signed it off first, on the base
 database of `signoff-9`. The script `flow/eco.tcl` copies the 52 changed
 gates and the three `write_bank` registers. The registers are made as scan
 twins and stitched into existing chains, so the chains hold 6,207 flops. A
@@ -282,9 +267,11 @@ by side, the base's two sign-off runs took 77 min each, most of it DRC,
 while the ECO's first stage took 61 min with three detailed routes, its
 repair stage 29 min and its report and GDS 7 min; the ECO's two sign-off
 runs took 70 and 76 min, and the whole run 5 h 01 min 36 s. On the faster
-machine of run `signoff-12` the base took 1 h 06 min from synthesis to GDS,
-and each revision's sign-off runs side by side 39 to 45 min
-(`runs/signoff-12/stages.txt`).
+machine of runs `signoff-12` and `signoff-13`, run `signoff-13`
+(`runs/signoff-13/stages.txt`) took 1 h 29 min for the base from synthesis
+to GDS. Then the base's two sign-off runs took 45 min side by side with the
+ECO's build (51 min, four detailed routes), the ECO's two sign-off runs 45
+min, and the whole run 3 h 12 min 15 s.
 
 ## Layout of the repository
 
