@@ -314,7 +314,8 @@ FORCE:
 
 # CONTINUOUS INTEGRATION
 # Function checks with mutants, the flow through the placement check, the
-# early sign-off of the placed database and the floorplan check.
-ci:
+# early sign-off of the placed database and the floorplan check. The early
+# sign-off reads sign-off's copy of the SRAM view.
+ci: $(SIGNOFF_SRAM_LIB)
 	THREADS=$(THREADS) bash scripts/ci.sh
 .PHONY: ci
