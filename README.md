@@ -51,7 +51,11 @@ the ECO revision on it and signed off both in **3 h 12 min 15 s** against
   SRAM pin net over 0.043 ns at ss again inside a straight guide. The route
   trials behind that fix, `runs/signoff-12/route_trial.tcl`, run on the
   routed database of commit 67bf715 and are not part of the flow.
-- The commits after 8c0acaf change only documents and records.
+- The commits after 8c0acaf change documents and records, and the `ci`
+  rule of the Makefile, which now builds sign-off's copy of the SRAM view
+  before the early sign-off of the placed database. No stage's inputs
+  changed: `make gds eco` at commit 3501fc7 in the run's build redid
+  nothing.
 
 **Not met:** the own clock tree targets, which both revisions miss at ss
 and at ff; `make targets` fails on them (4 of 35 targets for the base and 4
