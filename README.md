@@ -157,7 +157,11 @@ Closed:
   on commit 3962978, the record of release 1.0, in 8 min 52 s (4 passed, 0
   failed, 8 threads, alone), and on commit 0575788, the record of run
   `signoff-12`, in 7 min 25 s (4 passed, 0 failed, 8 threads, beside a
-  rebuild of the base from its timing ECO stage).
+  rebuild of the base from its timing ECO stage). On commit 8c0acaf its
+  early sign-off failed (3 passed, 1 failed), because the configuration
+  named sign-off's copy of the SRAM view and `make ci` did not build it;
+  on commit 3501fc7, which builds it, CI ran in 6 min 53 s (4 passed, 0
+  failed, 8 threads, alone).
 
 Open:
 
