@@ -1,5 +1,5 @@
 Sign-off run signoff-13 (SRAM pin slew in sign-off, run time)
-============================================================
+=============================================================
 
 Run ``signoff-13`` is ``make signoff`` in a clean clone of commit 8c0acaf
 that lies beside the locked limits, with ``build/`` a link to an empty
